@@ -119,3 +119,13 @@ cause of each change.
      - 2 (router, unfinished)
      - 68,826 die
      - top_route_1
+   * - bank route 3 and sign-off (fixes of route 2)
+     - 4f6a1f4
+     - GDS, sign-off
+     - +46.3
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 6,553 die, 2,844 cells
+     - bank_route_3
