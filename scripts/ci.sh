@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: function checks of both levels, the bank flow through global placement,
-# the floorplan and macro checks, early sign-off of both levels and the model tests
+# Landing checks: function checks, mutants and coverage of both levels, the bank flow through
+# global placement, the floorplan and macro checks, early sign-off of both levels and the model tests
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -42,6 +42,8 @@ signoff_step bank-function signoff/ldq_bank.toml --only lock,design,bench -j 3 -
 signoff_step top-function signoff/ldq_top.toml --only lock,design,bench -j 3 --out build/ci/signoff-top-function
 signoff_step bank-mutants signoff/ldq_bank.toml --only mutants -j 4 --out build/ci/signoff-bank-mutants
 signoff_step top-mutants signoff/ldq_top.toml --only mutants -j 4 --out build/ci/signoff-top-mutants
+signoff_step bank-coverage signoff/ldq_bank.toml --only coverage -j 3 --out build/ci/signoff-bank-coverage
+signoff_step top-coverage signoff/ldq_top.toml --only coverage -j 3 --out build/ci/signoff-top-coverage
 
 if wait "$flow_pid"; then
   passed=$((passed + 1))
