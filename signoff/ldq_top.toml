@@ -3,14 +3,17 @@ include = "signoff/ldq_top.limits.toml"
 design = "designs/ldq_top.json"
 patience = 4
 
-# The bank's views: the routed ones by default; CI points this at the placed bank's early views
+# The bank's views and layout: the routed ones by default; CI points the views at the placed
+# bank's early abstract
 [vars]
 bank_views = "build/bank/views"
+bank_gds = "build/bank/final.gds"
+top_results = "build/top/results/asap7/ldq_top/base"
 
 [files]
-synth = "build/top/results/asap7/ldq_top/base/1_2_yosys.v"
-odb = "build/top/results/asap7/ldq_top/base/6_final.odb"
-gds = "build/top/results/asap7/ldq_top/base/6_final.gds"
+synth = "$top_results/1_2_yosys.v"
+odb = "$top_results/6_final.odb"
+gds = "$top_results/6_final.gds"
 
 # Budgets in the other mode, where the specification gives none: the functional ports keep
 # their functional budgets while shifting, and the scan ports keep 4 ns in the functional mode.
@@ -70,7 +73,7 @@ sdc = ["constraints/ldq_top_shift.sdc"]
 [[macro]]
 name = "ldq_bank"
 lef = "$bank_views/ldq_bank.lef"
-gds = "build/bank/final.gds"
+gds = "$bank_gds"
 lib = { slow = "$bank_views/ldq_bank_slow.lib", typical = "$bank_views/ldq_bank_typical.lib", fast = "$bank_views/ldq_bank_fast.lib" }
 
 [[macro]]
