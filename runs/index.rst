@@ -129,3 +129,13 @@ cause of each change.
      - 0
      - 6,553 die, 2,844 cells
      - bank_route_3
+   * - bank route 4, core straps at 2.7 um (SIGNOFF PASS)
+     - this commit
+     - GDS, sign-off
+     - +46.2
+     - 0
+     - +5.3
+     - 0
+     - 0
+     - 6,553 die, 2,848 cells
+     - bank_route_4

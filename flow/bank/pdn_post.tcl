@@ -34,7 +34,30 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-if {$promoted < 2 * 4 * [llength $macro_boxes]} {
-  utl::error FLW 972 "pdn_post: only $promoted straps over [llength $macro_boxes] macros made pins"
-}
 utl::info FLW 973 "pdn_post: $promoted register file straps made supply pins"
+
+# Straps a rail over each macro, core and extra ones together, each over most of its height
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set margin [expr {([$box yMax] - [$box yMin]) / 5}]
+  foreach net_name {VDD VSS} {
+    set straps 0
+    foreach wire [[$block findNet $net_name] getSWires] {
+      foreach shape [$wire getWires] {
+        if {[$shape isVia] || [[$shape getTechLayer] getName] ne "M5"} {
+          continue
+        }
+        if {[$shape xMin] >= [$box xMin] && [$shape xMax] <= [$box xMax] &&
+            [$shape yMin] <= [$box yMin] + $margin && [$shape yMax] >= [$box yMax] - $margin} {
+          incr straps
+        }
+      }
+    }
+    if {$straps < 5} {
+      utl::error FLW 972 "pdn_post: [$inst getName] has $straps M5 straps of $net_name across it"
+    }
+  }
+}
