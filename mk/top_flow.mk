@@ -37,7 +37,7 @@ TOP_SETTINGS := "DONT_USE=$(TOP_DONT_USE)"
 TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_BANK_LEF) $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LIB_FAST) flow/top/config.mk \
 	flow/top/flow.sdc constraints/ldq_top_func.sdc constraints/ldq_top_io.sdc $(BUILD)/platform/asap7/.source_key
 TOP_FLOORPLAN_INPUTS = $(TOP_SAVE)/synth.stamp flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/floorplan_post.tcl \
-	flow/common/scan_swap.tcl flow/common/tapcell.tcl
+	flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/top/clock_ports.tcl
 TOP_PLACE_INPUTS = $(TOP_SAVE)/floorplan.stamp flow/top/global_place_pre.tcl flow/top/global_place_post.tcl flow/top/detail_place_post.tcl \
 	flow/common/scan_stitch.tcl flow/common/vt_check.tcl
 TOP_CTS_INPUTS = $(TOP_SAVE)/place.stamp flow/top/backend.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl \
@@ -150,8 +150,8 @@ top-picture: top-place
 	  $(abspath $(BUILD)/platform/asap7/lef/asap7_tech_1x_201209.lef \
 	    $(sort $(wildcard $(BUILD)/platform/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)) $(TOP_BANK_LEF))
 
-top-layout-picture: top-route
-	echo "read_db $(TOP_SAVE)/route.odb; write_def $(TOP_SAVE)/route.def" | openroad -exit -no_init -threads 1
-	$(PYTHON_EXE) flow/common/layout_png.py $(TOP_SAVE)/route.def $(TOP_SAVE)/route.png \
+top-layout-picture: top-final
+	echo "read_db $(TOP_SAVE)/final.odb; write_def $(TOP_SAVE)/final.def" | openroad -exit -no_init -threads 1
+	$(PYTHON_EXE) flow/common/layout_png.py $(TOP_SAVE)/final.def $(TOP_SAVE)/final.png \
 	  $(abspath $(BUILD)/platform/asap7/lef/asap7_tech_1x_201209.lef \
 	    $(sort $(wildcard $(BUILD)/platform/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)) $(TOP_BANK_LEF))

@@ -45,6 +45,7 @@ export MACRO_ROWS_HALO_X = 1.08
 export MACRO_ROWS_HALO_Y = 1.08
 export ROW_MIN_WIDTH = 14
 export TAPCELL_TCL = $(LDQ_ROOT)/flow/common/tapcell.tcl
+export POST_TAPCELL_TCL = $(LDQ_ROOT)/flow/top/clock_ports.tcl
 export PDN_TCL = $(LDQ_ROOT)/flow/top/pdn.tcl
 
 # Placement
@@ -53,6 +54,11 @@ export PDN_TCL = $(LDQ_ROOT)/flow/top/pdn.tcl
 # made the result swing between runs. Global routing takes the layer adjustments instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY = 0.50
+# One free site on each side of every cell. The first detailed route spent its last 25 iterations
+# on M2 shorts between neighbouring cells' pin wires in the spine's densest bins (about 16 pins a
+# square micron at x = 220 to 265 um).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export PRE_GLOBAL_PLACE_TCL = $(LDQ_ROOT)/flow/top/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(LDQ_ROOT)/flow/top/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(LDQ_ROOT)/flow/top/detail_place_post.tcl

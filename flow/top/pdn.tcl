@@ -19,7 +19,8 @@ add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 10.688 -pitch 24.576 -offset 4.0
 
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# V6 cuts at the default 34 nm spacing break the 45 nm rule (17,119 markers in the first GDS).
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 # V8 cuts at the default pitch break the wire rules of the GDS check.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
