@@ -130,7 +130,7 @@ cause of each change.
      - 6,553 die, 2,844 cells
      - bank_route_3
    * - bank route 4, core straps at 2.7 um (SIGNOFF PASS)
-     - this commit
+     - a49b6ef
      - GDS, sign-off
      - +46.2
      - 0
@@ -139,3 +139,13 @@ cause of each change.
      - 0
      - 6,553 die, 2,848 cells
      - bank_route_4
+   * - top route 2, to GDS and sign-off (bank of c0b8112)
+     - ebe74b6 (flow), caf3805 (sign-off settings)
+     - GDS, sign-off
+     - -70.5
+     - -2,022
+     - -7.7 (SS)
+     - 0
+     - 36 (router), 17,119 (V6 deck)
+     - 68,826 die, 2,711 cells
+     - top_route_2

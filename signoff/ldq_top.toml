@@ -86,6 +86,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after synthesis; bank chains pass straight through the top"
 
+# Scan inputs pass straight through the top to the banks' chains. In the functional mode scan_en
+# is held low, so no scan flop takes its scan input and the false-pathed port is never sampled.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_bank*.scan_in"]
+modes = ["func"]
+reason = "scan_en is held low in the functional mode, so the banks' scan flops never sample their scan inputs"
+
 # Register port crossings
 [[crossing]]
 scheme = "synchroniser"
