@@ -149,3 +149,13 @@ cause of each change.
      - 36 (router), 17,119 (V6 deck)
      - 68,826 die, 2,711 cells
      - top_route_2
+   * - top route 3, on the bank of route 4 (detailed route stopped)
+     - 6bbe3e1
+     - global route
+     - +0.74 (global route)
+     - 0
+     - +10.0 (global route)
+     - 0
+     - 
+     - 68,826 die
+     - top_route_3

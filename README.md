@@ -14,8 +14,8 @@ a49b6ef ended in SIGNOFF PASS (runs/bank_route_4). The top has been routed to GD
 every sign-off check, but on the bank of commit c0b8112 and with its detailed route stopped after 21
 iterations, so it fails on setup, hold, slew, routing, LVS shorts, IR drop and one DRC rule, each
 listed in `signoff/pending` (runs/top_route_2). A top on the passing bank, with the fixes that route 2
-called for, has been taken through its clock tree (setup +0.11 ps, hold +9.9 ps with estimated wires)
-and has not been routed. Bank figures come from bank_route_4, top figures from top_route_2 unless
+called for, has been taken through global route with no overflow (setup +0.74 ps, hold +10.0 ps with
+estimated wires) and has not been detail-routed (runs/top_route_3). Bank figures come from bank_route_4, top figures from top_route_2 unless
 the row says otherwise, and bench figures from sign-off's bench at commit a49b6ef.
 
 **RTL freeze: commit 8cecca1.** Both levels' RTL has not changed since then. From here an RTL change
