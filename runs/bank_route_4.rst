@@ -1,5 +1,5 @@
 Bank route 4: core straps at half the pitch, first SIGNOFF PASS
-==============================================================
+===============================================================
 
 Route 3 left only the bank's IR drop open: 0.57% on VDD against its 0.5% share, on one rail
 segment east of the register files whose west end lay 4.2 um from the nearest M5 strap. Route 4
