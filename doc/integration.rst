@@ -26,7 +26,9 @@ Partitions
 
 The bank outline is fixed from trial synthesis at 54% starting utilisation, and the die follows from it
 (Specification, section Floorplan). ``ldq_bank`` routes on M1 to M5 and has its supply pins on M5 straps.
-``ldq_top`` routes signals on M1 to M7 and carries its supply mesh on M8 and M9. A third of the M7 tracks is
+``ldq_top`` routes signals on M1 to M7 and carries its supply mesh on M8 and M9. Its supply pins are the M9
+straps (1.6 um wide, VDD and VSS alternating at 12.288 um across the whole die), where the core's grid is
+expected to land on the block from above. A third of the M7 tracks is
 left free, by routing blockages spread evenly over the die, for the core's rename-to-scheduler buses. The
 static IR drop budget of 2% a rail is split 0.5% inside a bank and 1.5% in the top's grid, with 1.2 mW
 taken for each of the 64 macros.

@@ -570,8 +570,10 @@ until the bank outline is fixed.
 Inserts and stores enter at the west end of the spine and snoops at the east end. Retire, flush,
 violations, ``clk`` and ``rst_n`` come from the north edge above the north row's centre channel, and the
 register port and scan from the south edge through the south row's centre channel. Check queues and skid
-buffers sit at their ports, each bank's arbiter copy beside its bank, and M, O, the reject output
-registers and the done registers at the spine's centre under the north pins. The 395 west pins do not fit
+buffers sit at their ports, and M, O, the reject output registers and the done registers at the spine's
+centre under the north pins. Each bank's arbiter copy and input multiplexers are left to the placer, which
+keeps them between the ports and their bank. Held beside their banks, they made every insert and check
+bus reach all four bank columns, and the nets crossing the spine's centre rose from about 940 to 1,420. The 395 west pins do not fit
 beside the spine alone, so they are spread over the whole west edge on M4 and M6.
 
 A third of the M7 tracks is reserved for the core's rename-to-scheduler buses by routing blockages spread
@@ -598,6 +600,56 @@ thirds.
      - none
      - supply mesh
 
+
+Power grid
+~~~~~~~~~~
+
+The top's supply pins are its M9 straps, so the core's grid feeds the block from above over its whole
+area. M9 straps (1.6 um) run north to south at 24.576 um a pair, M8 straps (1.6 um) east to west at
+21.6 um a pair, and M7 straps (0.544 um) sit in the free bands of the M7 reservation at 12.288 um a
+pair. Over the banks, M6 straps at 8.64 um a pair join the M7 straps to the banks' M5 supply pins. In the
+spine, every M1 and M2 rail under an M7 strap of its net is joined to it by a stack of vias from M2 to M7.
+
+The stacks have a routing cost. Their pads on M3 to M6 cut 31% of the spine's M4 tracks and 52% of its M6
+tracks at every strap, so those tracks carry no long wire. Global routing counts them as lost inside the
+spine, and no cell is placed under an M7 strap there, where the M3 pads leave its pins little access.
+
+The top's share of the static drop is 1.5% a rail, and we divide it by layer as follows. The shares
+were found by setting one group of layers to no resistance at a time, on the first routed top with its
+M9 straps as the supply (worst drop 0.58% on both rails). They do not add, since each group was taken out
+alone.
+
+.. list-table:: Static drop budget of the top's grid (% of 0.7 V, worst instance)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Layers
+     - Budget
+     - VDD share
+     - VSS share
+   * - M8 and M9 mesh, V7 and V8
+     - 0.20
+     - 0.04
+     - 0.06
+   * - M7 straps and V6
+     - 0.30
+     - 0.13
+     - 0.17
+   * - stacks from M2 to M6 (V2 to V5)
+     - 0.30
+     - 0.09
+     - 0.14
+   * - M1 and M2 rails, V1
+     - 0.70
+     - 0.48
+     - 0.50
+   * - all
+     - 1.50
+     - 0.58
+     - 0.58
+
+The rails take most of the drop, at clusters of clock buffers beside the insert skid buffers, where
+cells draw several times the spine's mean current.
 
 Budgets
 -------

@@ -38,15 +38,18 @@ TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_BANK_LEF) $(TOP_BANK_LIB_SLOW) $(TOP_BANK_LI
 	flow/top/flow.sdc constraints/ldq_top_func.sdc constraints/ldq_top_io.sdc $(BUILD)/platform/asap7/.source_key
 TOP_FLOORPLAN_INPUTS = $(TOP_SAVE)/synth.stamp flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/floorplan_post.tcl \
 	flow/common/scan_swap.tcl flow/common/tapcell.tcl flow/top/clock_ports.tcl
-TOP_PLACE_INPUTS = $(TOP_SAVE)/floorplan.stamp flow/top/global_place_pre.tcl flow/top/global_place_post.tcl flow/top/detail_place_post.tcl \
+TOP_PLACE_INPUTS = $(TOP_SAVE)/floorplan.stamp flow/top/global_place_pre.tcl flow/top/global_place_post.tcl flow/top/strap_blockages.tcl flow/top/detail_place_post.tcl \
 	flow/common/scan_stitch.tcl flow/common/vt_check.tcl
 TOP_CTS_INPUTS = $(TOP_SAVE)/place.stamp flow/top/backend.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl \
 	flow/top/bank_clocks.tcl flow/common/clock_tree.tcl flow/top/flow.sdc constraints/ldq_top_func.sdc \
 	constraints/ldq_top_io.sdc
-TOP_ROUTE_INPUTS = $(TOP_SAVE)/cts.stamp flow/top/global_route_pre.tcl
+TOP_GLOBAL_ROUTE_INPUTS = $(TOP_SAVE)/cts.stamp flow/top/global_route_pre.tcl
+TOP_ROUTE_INPUTS = $(TOP_SAVE)/global_route.stamp flow/top/backend.mk
+# The detailed router runs alone on the machine and repeats itself exactly at a fixed thread count.
+TOP_ROUTE_THREADS := 12
 TOP_FINAL_INPUTS = $(TOP_SAVE)/route.stamp flow/top/final_report_pre.tcl $(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-place-timing top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-place-timing top-picture \
 	top-layout-picture check-top-floorplan
 
 # The bank views come from the bank flow's abstract. Once they exist, their content is part of the
@@ -104,20 +107,33 @@ top-cts: top-place
 	  $(TOP_STAMP) write $(TOP_SAVE)/cts.stamp $(TOP_SETTINGS) -- $(TOP_CTS_INPUTS); \
 	fi
 
-# Detailed routing starts only from a global route without overflow.
-top-route: top-cts
-	@if $(TOP_STAMP) check $(TOP_SAVE)/route.stamp $(TOP_SETTINGS) -- $(TOP_ROUTE_INPUTS); then \
-	  echo "top-route: inputs unchanged, $(TOP_SAVE)/route.odb kept"; \
+# Global route with repair, judged before any detailed route
+top-global-route: top-cts
+	@if $(TOP_STAMP) check $(TOP_SAVE)/global_route.stamp $(TOP_SETTINGS) -- $(TOP_GLOBAL_ROUTE_INPUTS); then \
+	  echo "top-global-route: inputs unchanged, $(TOP_SAVE)/global_route.odb kept"; \
 	else \
-	  rm -f $(TOP_SAVE)/route.stamp && \
+	  rm -f $(TOP_SAVE)/global_route.stamp && \
 	  cp $(TOP_SAVE)/cts.odb $(TOP_RESULTS)/4_cts.odb && \
 	  cp $(TOP_SAVE)/cts.sdc $(TOP_RESULTS)/4_cts.sdc && \
 	  $(ORFS_TOP) do-5_1_grt && \
 	  cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_SAVE)/global_route.odb && \
 	  cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_SAVE)/route.sdc && \
-	  $(ORFS_TOP) do-5_2_route && \
+	  cp $(TOP_RESULTS)/route.guide $(TOP_SAVE)/route.guide && \
+	  $(TOP_STAMP) write $(TOP_SAVE)/global_route.stamp $(TOP_SETTINGS) -- $(TOP_GLOBAL_ROUTE_INPUTS); \
+	fi
+
+# Detailed routing starts only from a global route without overflow.
+top-route: top-global-route
+	@if $(TOP_STAMP) check $(TOP_SAVE)/route.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS)" -- $(TOP_ROUTE_INPUTS); then \
+	  echo "top-route: inputs unchanged, $(TOP_SAVE)/route.odb kept"; \
+	else \
+	  rm -f $(TOP_SAVE)/route.stamp && \
+	  cp $(TOP_SAVE)/global_route.odb $(TOP_RESULTS)/5_1_grt.odb && \
+	  cp $(TOP_SAVE)/route.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
+	  cp $(TOP_SAVE)/route.guide $(TOP_RESULTS)/route.guide && \
+	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) do-5_2_route && \
 	  cp $(TOP_RESULTS)/5_2_route.odb $(TOP_SAVE)/route.odb && \
-	  $(TOP_STAMP) write $(TOP_SAVE)/route.stamp $(TOP_SETTINGS) -- $(TOP_ROUTE_INPUTS); \
+	  $(TOP_STAMP) write $(TOP_SAVE)/route.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS)" -- $(TOP_ROUTE_INPUTS); \
 	fi
 
 # Filler cells, final report with extraction, GDS and the final netlist

@@ -27,3 +27,8 @@ top_layer = "M5"                 # partitions route on M1-M5
 
 [power]
 macro_mw.fakeregfile_32x46 = 1.2 # IR analysis takes 1.2 mW per SRAM macro
+
+[[goal]]                         # outline at RTL freeze: 114.48 x 57.24 um, 2:1 at 54% starting utilization
+figure = "die_area_um2"
+min = 6552
+max = 6553

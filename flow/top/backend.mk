@@ -12,7 +12,11 @@ export TOP_SDC = $(LDQ_ROOT)/flow/top/flow.sdc
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 
 # Timing repair at both corners, after the tree and at global route
+# Extraction of the first routed top read its long insert nets 38 ps slower than the global route's
+# estimate on average and up to 96 ps. With the fitted capacitance the estimate is 7 ps optimistic on
+# average and up to 69 ps, so setup is repaired to a 70 ps margin.
 export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 70
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(LDQ_ROOT)/flow/top/global_route_pre.tcl

@@ -59,6 +59,10 @@ export PLACE_DENSITY = 0.50
 # square micron at x = 220 to 265 um).
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
+# repair_design works to 80% of the slew and capacitance limits. At the full limit, 120 pins of the
+# first routed top were over the slew limit after extraction.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export PRE_GLOBAL_PLACE_TCL = $(LDQ_ROOT)/flow/top/global_place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(LDQ_ROOT)/flow/top/global_place_post.tcl
 export POST_DETAIL_PLACE_TCL = $(LDQ_ROOT)/flow/top/detail_place_post.tcl

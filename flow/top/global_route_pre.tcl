@@ -8,3 +8,14 @@ set_global_routing_layer_adjustment M4 0.15
 set_global_routing_layer_adjustment M5 0.15
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.10
+
+
+# Wire capacitance
+# Extraction of the first routed top read 1.32 times the capacitance that the platform's values give
+# on the long nets, two thirds of it coupling between the spine's buses. The global route estimate
+# takes per-layer values fitted to that extraction over 8,488 nets, with the platform's resistance.
+set_layer_rc -layer M2 -capacitance 0.182
+set_layer_rc -layer M3 -capacitance 0.150
+set_layer_rc -layer M4 -capacitance 0.223
+set_layer_rc -layer M5 -capacitance 0.161
+set_layer_rc -layer M6 -capacitance 0.233

@@ -8,7 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # The spine rails go straight up to the M7 straps, because an M6 strap would run along the rails
 # and cut off those beneath it.
-define_pdn_grid -name top -voltage_domains CORE
+# The M9 straps are the block's supply pins, where the core's grid above lands on it.
+define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 
