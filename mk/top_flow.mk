@@ -47,7 +47,7 @@ TOP_GLOBAL_ROUTE_INPUTS = $(TOP_SAVE)/cts.stamp flow/top/global_route_pre.tcl
 TOP_ROUTE_INPUTS = $(TOP_SAVE)/global_route.stamp flow/top/backend.mk
 # The detailed router runs alone on the machine and repeats itself exactly at a fixed thread count.
 TOP_ROUTE_THREADS := 12
-TOP_FINAL_INPUTS = $(TOP_SAVE)/route.stamp flow/top/final_report_pre.tcl $(TOP_BANK_GDS)
+TOP_FINAL_INPUTS = $(TOP_SAVE)/route.stamp flow/top/fill_pre.tcl flow/top/final_report_pre.tcl $(TOP_BANK_GDS)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-place-timing top-picture \
 	top-layout-picture check-top-floorplan
@@ -144,7 +144,7 @@ top-final: top-route
 	  rm -f $(TOP_SAVE)/final.stamp && \
 	  cp $(TOP_SAVE)/route.odb $(TOP_RESULTS)/5_2_route.odb && \
 	  cp $(TOP_SAVE)/route.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
-	  $(ORFS_TOP) do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
+	  $(ORFS_TOP) PRE_FILLCELL_TCL=$(CURDIR)/flow/top/fill_pre.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
 	  $(ORFS_TOP) do-gds && \
 	  for file in odb gds v sdc spef; do cp $(TOP_RESULTS)/6_final.$$file $(TOP_SAVE)/final.$$file || exit 1; done && \
 	  $(TOP_STAMP) write $(TOP_SAVE)/final.stamp $(TOP_SETTINGS) -- $(TOP_FINAL_INPUTS); \

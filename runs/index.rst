@@ -159,3 +159,13 @@ cause of each change.
      - 
      - 68,826 die
      - top_route_3
+   * - top route 4, spine and wire model fixed, to GDS and sign-off (bank of route 4)
+     - df1bfaa (flow), final stage and sign-off settings of the next commit
+     - GDS, sign-off
+     - +2.7
+     - 0
+     - -22.0 (FF)
+     - 0
+     - 0 (router), drc in signoff/pending
+     - 68,826 die, 3,090 cells
+     - top_route_4

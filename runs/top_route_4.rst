@@ -3,7 +3,7 @@ Top route 4: spine placement, supply pins and wire model, judged at global route
 
 Route 4 is the top on the views of bank route 4 (commit a49b6ef), built from synthesis to global route
 three times (6 threads, OR_SEED 1) before a detailed route. Each trial answered one question from top
-route 2, and only the third went on. The figures of route 3 (same bank, same synthesis, none of these
+route 2, and only the third (C) went on to the detailed route (12 threads), the final stage and sign-off. The figures of route 3 (same bank, same synthesis, none of these
 changes) stand as the reference.
 
 Supply pins and IR drop
@@ -128,3 +128,76 @@ nets of the scan ports are kept, so that repair no longer removes their port buf
 
 Not checked at this stage: the clock tree, which still spreads the registers' arrivals by 358 ps between
 gated and free branches, with a clock gate output in the store queue at 239 ps of slew (estimated).
+
+Detailed route, final stage and sign-off
+----------------------------------------
+
+Trial C's global route went through ``make top-route`` with the router on 12 threads. It converged
+without a cap in 11 iterations and 1 h 30 min, against 48 iterations and 4 h 40 min for route 1, whose
+last violations sat for 20 iterations in the spine's densest bins:
+
+.. code-block:: text
+
+   iteration    0     1     2    3    4   5   6   7   8   9   10  11
+   violations 16583 4564 4216  570  208  66  44  30  30   1    1   0
+   (route 1 after iteration 5: 969 violations)
+
+After iteration 5 the 66 left sat at x = 200 to 280 um, most of them M3 shorts to the M3 pads of the
+supply stacks under two M7 straps near the centre channel. The final stage first left rows open under
+the placement blockages, which sign-off's lvs saw as 1,758 n-wells without a tap; the blockages are now
+lifted before the filler cells go in (``fill_pre: 245 placement blockages lifted``), and lvs passes.
+
+Sign-off (``signoff run signoff/ldq_top.toml --record``, all checks but drc, and drc in a run of its own):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Top route 2
+     - Top route 4
+   * - setup at SS
+     - -70.5 ps
+     - +2.7 ps
+   * - hold
+     - -7.7 ps SS, -7.1 ps FF (snoop inputs)
+     - -22.0 ps FF (74), -7.1 ps TT (3), scan-in pins
+   * - slew
+     - 120 pins, worst 0.415 ns
+     - 149 pins, worst 0.48 ns
+   * - port buffers
+     - two scan outputs without
+     - pass
+   * - routing, lvs
+     - 36 violations, 10 shorts
+     - pass
+   * - levels
+     - fails (bank of c0b8112)
+     - pass
+   * - IR drop (sign-off)
+     - 2.32% VDD, 2.00% VSS
+     - 3.10% VDD, 2.83% VSS
+   * - clock slew at TT, port skew
+     - 47.6 ps, pass
+     - 143.7 ps (342 pins), 116 ps
+
+Setup now meets with the fitted wire model, the scan port buffers stay, and the routing, lvs and levels
+checks pass. Three classes got worse or new:
+
+- IR drop. Route 2's run counted no power for a bank that had no passing run of its own; route 4's counts
+  each bank at 52.5 mW, 428 mW in all. The analysis draws each bank's 75 mA at one node, the only voltage
+  that it reports for the bank, so the current spreads from there through the bank's own M5 pin straps.
+  With M5 at no resistance, the same script reads 1.11% (VDD) and 1.19% (VSS); with M8 and M9 at none,
+  2.67%; with M7, 2.07%; with M6, 2.33%. The drop budget in the specification was set on route 2 without
+  the banks' current and holds for the top's own cells only.
+- The clock tree. The project's clock report reads 421 pins over 60 ps at TT (worst 195.7 ps), against 27
+  at route 2. Sign-off's clock checks, which route 2 passed, read 342 pins over at TT and 116 ps of port
+  skew. An analysis of the tree after CTS found every clock gate to be ICGx1 with 68 to 85 um of wire to
+  its subtree's root buffer, leaf buffers with loads spread 55 to 106 um along the spine, and long wires
+  to the bank clock pins. A trial script of resizing and splitting cut the estimate from 464 to 13 pins
+  over at TT, but it has not been made a flow step or routed.
+- Hold at FF. The misses are scan-in pins in the register port, whose capture clocks come late on that
+  tree; the flow's repair, on estimated clock wires, had met hold by 10 ps.
+
+The project's own checks on the final databases: scan shift passes (40 chains, 19,036 flops), SLVT is
+17.6% (24,054 logic cells), and the clock report fails as above. Flat timing has not been run on route 4.

@@ -7,16 +7,15 @@ level (`ldq_top`) holds the port router and bank arbiters, the violation merge, 
 and a register port with mode bits and event counters. Each bank keeps its load fields in four
 `fakeregfile_32x46` macros a way, 64 macros in all.
 
-![ldq_bank after routing](runs/ldq_bank_final.png)
+![ldq_top after routing](runs/ldq_top_final.png)
 
 The design is **not signed off** as a whole. `ldq_bank` is: its sign-off run on the bank of commit
-a49b6ef ended in SIGNOFF PASS (runs/bank_route_4). The top has been routed to GDS once and run through
-every sign-off check, but on the bank of commit c0b8112 and with its detailed route stopped after 21
-iterations, so it fails on setup, hold, slew, routing, LVS shorts, IR drop and one DRC rule, each
-listed in `signoff/pending` (runs/top_route_2). A top on the passing bank, with the fixes that route 2
-called for, has been taken through global route with no overflow (setup +0.74 ps, hold +10.0 ps with
-estimated wires) and has not been detail-routed (runs/top_route_3). Bank figures come from bank_route_4, top figures from top_route_2 unless
-the row says otherwise, and bench figures from sign-off's bench at commit a49b6ef.
+a49b6ef ends in SIGNOFF PASS with the current limits (runs/bank_route_4). The top, built on that bank
+through a detailed route that converged without violations, passes setup, routing, lvs, levels and the
+function checks, and fails on hold at FF, slew, the clock tree's slew and port skew, and IR drop as the
+sign-off analysis draws each bank's current; each miss is listed in `signoff/pending` (runs/top_route_4).
+Bank figures come from bank_route_4, top figures from top_route_4 (commit of this README's update),
+and bench figures from sign-off's bench at commit a49b6ef.
 
 **RTL freeze: commit 8cecca1.** Both levels' RTL has not changed since then. From here an RTL change
 needs a reason from a report, a review finding or a failing test, and `make ci` runs sign-off's
@@ -26,7 +25,7 @@ coverage check at both levels.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed | bank_route_4 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed with the frozen outline's goal | bank_route_4 |
 | Bank setup at SS, 0.63 V, 100 C with OCV | slack >= 0 | +46.2 ps | bank_route_4 |
 | Bank hold at SS and FF | slack >= 0 | +5.3 ps | bank_route_4 |
 | Bank cells | 20,000 planned, 40,000 ceiling | 20,570 synthesised, 21,344 placed with taps and buffers | bank_route_4 |
@@ -37,15 +36,15 @@ coverage check at both levels.
 | Bank DRC, LVS, routing | clean | 0 router violations; signoff drc and lvs pass | bank_route_4 |
 | Bank clock tree | 60 ps slew at every tree pin | worst 41.4 ps at TT, 56.8 ps at SS | bank_route_4 |
 | Bank scan | four chains, at most 600 flops | 537, 537, 537, 535; shift simulation on the final database passes | bank_route_4 |
-| Top sign-off | SIGNOFF PASS | FAIL: slack, electrical, routing, lvs, ir, drc, levels (pending) | top_route_2 |
-| Top setup at SS with OCV | slack >= 0 | -70.5 ps (123 endpoints); flat timing with the c0b8112 bank -110.4 ps inside that bank | top_route_2 |
-| Top hold at SS and FF | slack >= 0 | -7.7 ps (SS), -7.1 ps (FF) on three snoop address inputs | top_route_2 |
-| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 21,602 placed | top_route_2 |
-| Top SLVT share | at most 25% of cells | 15.2% on the final database | top_route_2 |
-| Top DRC, LVS, routing | clean | 36 router violations, 10 LVS shorts, 17,119 V6 spacing markers | top_route_2 |
-| Top clock tree | 60 ps slew at every tree pin | 27 pins over at TT, worst 88.9 ps; sign-off's clock slew 47.6 ps | top_route_2 |
-| Top static IR drop | 1.5% (its share of 2%) | 2.32% VDD, 2.00% VSS | top_route_2 |
-| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation on the final databases passes | top_route_2 |
+| Top sign-off | SIGNOFF PASS | FAIL: slack (hold), electrical (slew), clocks, ir (pending) | top_route_4 |
+| Top setup at SS with OCV | slack >= 0 | +2.7 ps | top_route_4 |
+| Top hold at SS and FF | slack >= 0 | -22.0 ps at FF (74 endpoints), -7.1 ps at TT, on scan-in pins | top_route_4 |
+| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 24,054 logic cells on the final database | top_route_4 |
+| Top SLVT share | at most 25% of cells | 17.6% on the final database | top_route_4 |
+| Top DRC, LVS, routing | clean | 0 router violations after 11 iterations; signoff routing and lvs pass; drc see signoff/pending | top_route_4 |
+| Top clock tree | 60 ps slew at every tree pin | 421 pins over at TT, worst 195.7 ps; sign-off: 342 pins, 116 ps port skew | top_route_4 |
+| Top static IR drop | 1.5% (its share of 2%) | sign-off 3.10% VDD, 2.83% VSS with each bank drawn at one node; 1.11% and 1.19% with the banks' M5 pins ideal | top_route_4 |
+| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation on the final databases passes | top_route_4 |
 | Channels between banks | at most 10 um | 8.64 um | top_place_1 |
 | Spine | at least 20 um | 24.3 um, set by routing; die 495.936 x 138.78 um | top_place_2 |
 | M7 reservation | a third of the tracks | 2,592 of 7,749 tracks (33.45%) blocked, evenly spread | check-top-floorplan |
@@ -59,18 +58,20 @@ coverage check at both levels.
 
 ## Open items and known weaknesses
 
-- The top's open sign-off items are listed in `signoff/pending` with their figures. They come from a
-  top built on the bank of commit c0b8112, whose GDS never passed sign-off, so the top's levels
-  check cannot pass until the top is rebuilt on the current bank.
-- The top's detailed route does not converge in reasonable time. Route 1 ran 48 iterations in 4 h
-  40 min and kept 2 to 4 violations from the 30th; route 2 stopped after 21 with 36, all in the
-  spine's densest bins. The next top pads every cell by a site. A route ECO was tried and dropped,
-  since `detailed_route` then routes every net again from its guides.
-- The project's clock report fails on the top at TT (27 pins over 60 ps). The next top has a buffer
-  beside each clock port in a short row of the centre channel; its tree still shows 121 ps at a
-  clock gate's output and 137 ps at a bank clock pin with estimated wires, and its banks are clocked
-  53 ps before to 25 ps after the top's registers.
-- The top's IR drop (2.32%) has not been analysed beyond its location in the spine.
+- The top's open sign-off items are listed in `signoff/pending` with their figures.
+- The top's clock tree is the main open item. Its clock gates are ICGx1 with 68 to 85 um of wire to
+  their subtree's root, and leaf buffers drive loads spread along the spine, so 421 tree pins are over
+  60 ps at TT and port registers are up to 116 ps from the mean. The hold misses at FF follow from it.
+  A resizing and splitting step after the tree cut the estimate to 13 pins over, but is not yet in the flow.
+- The IR row is open as a fault of the sign-off analysis ('tool:' in `signoff/pending`): it draws each
+  bank's 75 mA at one node. In its place the project reran the same script with the banks' M5 pin
+  straps at no resistance, which reads 1.11% and 1.19%; that is an estimate, not a sign-off figure.
+  The specification's drop budget by layer was set before the banks' current was counted.
+- 149 pins are over the slew limit on nets of about 50 loads with a single repeater, which the flow's
+  estimate kept under 80% of the limit.
+- Each bank's own multiplexers were held beside their banks in one trial and made the wiring worse
+  (runs/top_route_4), so the placer keeps them between the ports and the banks.
+- Flat timing has not been run with the current bank or top.
 - The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing
   at the top may lose inside a bank. Flat timing with the c0b8112 bank showed no hold miss inside
   the banks; it has not run with the current bank.
@@ -117,7 +118,7 @@ calls it.
 | `make tb` | both benches, every run |
 | `make model`, `make model-test` | the Murphi models (outside CI, a few minutes), the Python model's tests |
 | `make bank-synth`, `bank-floorplan`, `bank-place`, `bank-views` | the bank's stages, each saved in `build/bank/` |
-| `make top-synth`, `top-floorplan`, `top-place` | the top's stages, in `build/top/` |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-global-route`, `top-route`, `top-final` | the top's stages, each saved in `build/top/` |
 | `make check-floorplan`, `check-top-floorplan`, `check-macros` | the project's floorplan, scan and macro checks |
 | `make bank-cts`, `bank-route`, `bank-final`, `bank-views`, `bank-clock-report` | the bank's back end, its timing views and clock report |
 | `make xprop`, `scan-sim-bank`, `scan-sim-top` | four-state reset simulation, scan shift simulation through every chain |
@@ -125,9 +126,9 @@ calls it.
 | `make flat-timing` | flat timing of the top with the eight banks linked in, at SS and FF |
 | `make signoff` | every stage that exists at both levels, `signoff run` at both levels, then the project's own checks |
 
-`make top-route` runs the detailed router to its 64th iteration, which on the current top takes five
-hours or more (see the open items). A top built in another work area, or on an earlier bank, is
-judged by pointing sign-off's variables at it, as top route 2 was:
+`make top-global-route` stops at global route, where each change of the top is judged, and `make top-route`
+runs the detailed router on 12 threads (1 h 30 min for top route 4). A top built in another work area,
+or on an earlier bank, is judged by pointing sign-off's variables at it, as top route 2 was:
 `signoff run signoff/ldq_top.toml -D top_results=... -D bank_views=... -D bank_gds=...`.
 
 `build/` is a working area. Point it at a disk of your choice with a symbolic link before the first run.
