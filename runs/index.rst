@@ -166,6 +166,6 @@ cause of each change.
      - 0
      - -22.0 (FF)
      - 0
-     - 0 (router), drc in signoff/pending
+     - 0 (router), 0 (deck)
      - 68,826 die, 3,090 cells
      - top_route_4
