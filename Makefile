@@ -14,10 +14,12 @@ include $(sort $(wildcard mk/*.mk))
 ci:
 	bash scripts/ci.sh
 
-# Every level from a clean checkout as far as its flow goes, then sign-off and the project's own checks.
-# A target that fails stops here, since nothing after it would be judged on current files.
+# Every level from a clean checkout as far as its flow goes, then sign-off, the project's own checks
+# and the hand-off views. A target that fails stops here, since nothing after it would be judged on
+# current files.
 .PHONY: signoff signoff-bank signoff-top signoff-own
 signoff: signoff-bank signoff-top signoff-own
+	$(MAKE) handoff
 
 signoff-bank: bank-final bank-views bank-clock-report
 	signoff run signoff/ldq_bank.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_bank

@@ -2,6 +2,7 @@
 """Content key of a flow stage's inputs: `stamp.py check|write STAMP [NAME=VALUE ...] -- FILE ...`."""
 
 import hashlib
+import os
 import sys
 from pathlib import Path
 
@@ -14,7 +15,8 @@ def key(settings, files):
         path = Path(name)
         if not path.is_file():
             sys.exit(f"stamp: input {name} is missing")
-        digest.update(b"file\0" + str(path.resolve()).encode() + b"\0")
+        # Inputs are keyed by the name that the makefile gives, so that a copy of the project keeps its stages.
+        digest.update(b"file\0" + os.path.normpath(name).encode() + b"\0")
         digest.update(hashlib.sha256(path.read_bytes()).digest())
     return digest.hexdigest()
 
