@@ -211,7 +211,7 @@ check-floorplan: bank-place
 # Each planted fault is applied to a scratch copy of the flow files, and its check must fail there.
 FAULT_COPY := $(BUILD)/bank/faults
 check-faults: bank-place
-	@for patch in tests/faults/check_*.patch; do \
+	@for patch in tests/cases/faults/check_*.patch; do \
 	  case $$patch in */check_vt_*) continue ;; esac; \
 	  name=$$(basename $$patch .patch); copy=$(FAULT_COPY)/$$name; \
 	  rm -rf $$copy && mkdir -p $$copy && cp -r flow constraints mk $$copy/ && \

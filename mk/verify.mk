@@ -8,8 +8,8 @@ VERIFY_DIR := $(BUILD)/verify
 # ---- four-state reset ----
 
 XPROP_DIR := $(VERIFY_DIR)/xprop
-XPROP_FILES = tests/xprop/ldq_xprop_tb.sv $(wildcard rtl/*.sv) rtl/sim/fakeregfile_32x46.sv \
-	tests/xprop/ICGx1_ASAP7_75t_R.v
+XPROP_FILES = tests/cases/xprop/ldq_xprop_tb.sv $(wildcard rtl/*.sv) rtl/sim/fakeregfile_32x46.sv \
+	tests/cases/xprop/ICGx1_ASAP7_75t_R.v
 
 # Icarus warns about constant selects in always_comb on every build, so its output goes to a log.
 xprop:

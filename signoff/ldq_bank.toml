@@ -71,20 +71,20 @@ reason = "scan flops are swapped in and stitched into four chains by the flow af
 
 # Planted faults of the project's own checks
 [[fault]]
-patch = "tests/faults/check_macros_withdrawn_lef.patch"
+patch = "tests/cases/faults/check_macros_withdrawn_lef.patch"
 command = "python3 scripts/check_macros.py --level bank --netlist build/bank/synth.v --settings flow/bank/config.mk"
 says = "FAIL"
 needs = ["build/bank/synth.v"]
 
 [[fault]]
-patch = "tests/faults/check_floorplan_routing_layer.patch"
+patch = "tests/cases/faults/check_floorplan_routing_layer.patch"
 command = "python3 scripts/check_floorplan.py --odb build/bank/place.odb --config flow/bank/config.mk"
 says = "FAIL routing layers"
 needs = ["build/bank/place.odb"]
 
 [[fault]]
-patch = "tests/faults/check_vt_bank_slvt_cells.patch"
-build = "openroad -no_init -no_splash -exit -python tests/faults/check_vt_slvt_swap.py build/bank/final.odb"
+patch = "tests/cases/faults/check_vt_bank_slvt_cells.patch"
+build = "openroad -no_init -no_splash -exit -python tests/cases/faults/check_vt_slvt_swap.py build/bank/final.odb"
 command = "python3 scripts/check_vt.py --odb build/bank/final.odb --design ldq_bank"
 says = "FAIL  SLVT share"
 needs = ["build/bank/final.odb"]

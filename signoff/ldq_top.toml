@@ -118,20 +118,22 @@ reason = "held from the access until the handshake ends, and sampled into rp_rda
 
 # Planted fault of the project's own four-state reset simulation
 [[fault]]
-patch = "tests/faults/xprop_done_owed_no_reset.patch"
+patch = "tests/cases/faults/xprop_done_owed_no_reset.patch"
 command = "make xprop"
 says = "XPROP FAIL"
 
 # Planted fault of the project's own top floorplan check
 [[fault]]
-patch = "tests/faults/top_south_row_unmirrored.patch"
+patch = "tests/cases/faults/top_south_row_unmirrored.patch"
 build = "make top-place"
 command = "make check-top-floorplan"
 says = "FAIL  orientation"
+# The copy rebuilds the top from its floorplan, so it needs the synthesised netlist and the kit's Liberty.
+needs = ["build/top/place.odb", "build/top/results/asap7/ldq_top/base/1_*", "build/top/synth.*", "build/platform/asap7/lib/NLDM/*"]
 
 # Planted fault of the project's own threshold-voltage check
 [[fault]]
-patch = "tests/faults/check_vt_top_limit_cut.patch"
+patch = "tests/cases/faults/check_vt_top_limit_cut.patch"
 command = "python3 scripts/check_vt.py --odb build/top/final.odb --design ldq_top"
 says = "FAIL  SLVT share"
 needs = ["build/top/final.odb"]
