@@ -15,18 +15,21 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout as far as its flow goes, then sign-off, the project's own checks
-# and the hand-off views. A target that fails stops here, since nothing after it would be judged on
-# current files.
+# and the hand-off views. Run it as `make -k signoff`, so that a failing own check still leaves every
+# other result and the views to read.
 .PHONY: signoff signoff-bank signoff-top signoff-own
-signoff: signoff-bank signoff-top signoff-own
-	$(MAKE) handoff
+signoff: signoff-bank signoff-top signoff-own handoff
 
-signoff-bank: bank-final bank-views bank-clock-report
+signoff-bank: bank-final bank-views
 	signoff run signoff/ldq_bank.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_bank
 
-signoff-top: top-final top-clock-report
+signoff-top: top-final
 	signoff run signoff/ldq_top.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_top
 
-signoff-own: xprop check-macros check-floorplan check-top-floorplan check-vt-bank check-vt-top flat-timing
+signoff-own: bank-clock-report top-clock-report xprop check-macros check-floorplan check-top-floorplan check-vt-bank check-vt-top flat-timing \
+	signoff-scan
+
+.PHONY: signoff-scan
+signoff-scan: bank-final top-final
 	$(MAKE) scan-sim-bank SCAN_BANK_DB=$(BUILD)/bank/final.odb
 	$(MAKE) scan-sim-top SCAN_BANK_DB=$(BUILD)/bank/final.odb SCAN_TOP_DB=$(BUILD)/top/final.odb
