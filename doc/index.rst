@@ -12,3 +12,4 @@ The address-indexed load queue of a server core, in eight hardened banks on ASAP
    design_review
    model_checking
    integration
+   release_notes

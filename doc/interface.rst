@@ -298,7 +298,7 @@ or taken, and no earlier done pulse owed on the same port.
      - 4
      -
    * - insert to an eviction at ``vio_valid``
-     - 5
+     - 6
      -
    * - flush to its effect at the pins
      - 1
@@ -390,8 +390,9 @@ cycle of the first request's handshake at the pins.
      - No access completes during the reset. A write already passed to the ``clk`` side may or may not take
        effect. A request still held after the reset is served then.
    * - register write and counter events in one cycle
-     - The write wins, and that counter's events of the cycle are lost. Events of later cycles count from the
-       written value.
+     - The write wins over the events that reach the counter in its cycle, and those are lost. Events reach a
+       counter one ``clk`` cycle after they happen at the pins (two for MERGES, EVICTIONS and FLUSHES), so
+       the lost events are those of that earlier cycle. Later events count from the written value.
    * - register read and counter events
      - The read returns the count at one ``clk`` cycle between the rise of ``rp_req`` and the rise of
        ``rp_ack``. Which cycle is not visible at the pins.

@@ -296,8 +296,9 @@ Cycle 0 is the cycle of the handshake at the pins. The table shows the uncontend
      -
 
 An uncontended check is accepted in cycle 0 and its violation is at the pins in cycle 7, the limit of
-Requirements, section 4. No stage may be added. A reject is at the pins in cycle 4 and an eviction
-violation in cycle 5 when uncontended. Both come later under bank conflicts.
+Requirements, section 4. No stage may be added. A reject is at the pins in cycle 4. An eviction passes
+through its own oldest-of-eight register before it meets the checks' results in M, so its violation is at
+the pins in cycle 6 when uncontended. Both come later under bank conflicts.
 
 
 Stalls and bypasses
@@ -476,56 +477,48 @@ SET[5] selects the deep tile and SET[4:0] is the word address. The two wide halv
 
 .. list-table:: Macro instances in a bank
    :header-rows: 1
-   :widths: 30 20 20 30
+   :widths: 40 15 15 30
 
    * - Instance
      - Way
      - Deep tile
      - Half
-   * - ``u_way<w>/u_tile_d<d>_h<h>``
+   * - ``u_way<w>/u_tile_d0_h<h>/u_macro``
      - w = 0, 1
-     - d = SET[5]
+     - 0 (SET[5] = 0)
      - h = 0 (word bits 45:0), 1 (64:46)
+   * - ``u_way<w>/g_deep1.u_tile_d1_h<h>/u_macro``
+     - w = 0, 1
+     - 1 (SET[5] = 1)
+     - as above
 
 A check reads only the addressed deep tile. The depth mux in cycle 3 selects the tile with SET[5] carried
 from cycle 2. An insert writes both halves of the addressed tile. Read data is registered inside the macro
-and reaches its output pins 218 ps after the clock, with 50 ps setup and hold on the inputs. The kit's Liberty is
-a typical view only, so we derate the macro by 10% at all corners, and any timing figure that involves
-it is an estimate. The kit's simulation model ORs writes and has the wrong ports, so the project keeps its
-own model, in which read data is undefined when a read and a write meet on one word. The withdrawn
-64-word macro is not used, and the build removes it from the platform copy that the flow reads.
+and reaches its output pins 218 ps after the clock, with 50 ps setup and hold on the inputs. The kit's
+simulation model ORs writes and has the wrong ports, so the project keeps its own model, in which read data
+is undefined when a read and a write meet on one word. The withdrawn 64-word macro is not used, and the
+build removes it from the platform copy that the flow reads.
+
+The kit's Liberty of the macro is a typical view only. The bank's constraints therefore derate the macro
+by 10% at every corner, and the top's constraints derate each ``ldq_bank`` view in the same way, since the
+bank's views are timed through the macro. Figures that rest on this model are marked "estimate" in this
+document. They are every timing figure of a path that touches a macro or crosses a bank's views, the
+clock arrival at the macro pins, and power and IR drop, which take the macro's power from the same view
+and 1.2 mW a macro (Requirements, section 3).
 
 
-Clocks, scan and clock gating
------------------------------
+Clocks
+------
 
 ``clk`` (1.25 ns) clocks the banks and the top, and ``rp_clk`` (10 ns, asynchronous) clocks only the
 register port's front end. The two domains meet only in the register port, through ``ldq_sync``
 synchronisers, and each crossing path is bounded to 1.25 ns. In the ``shift`` mode ``scan_en`` is high and
-``clk`` runs at 10 ns.
+``clk`` runs at 10 ns. Setup uncertainty is 35 ps and hold uncertainty 10 ps on both clocks, with 5% OCV
+derates on cells and wires.
 
-All flops are on scan chains, and a chain carries one clock and at most 600 flops. The ASAP7 scan flops
-have no asynchronous reset, which is one reason why all resets are synchronous.
-
-.. list-table:: Scan chains
-   :header-rows: 1
-   :widths: 15 25 60
-
-   * - Level
-     - Chains
-     - Contents
-   * - ``ldq_bank``
-     - 4 (``clk``)
-     - about 2,100 flops (estimate), so about 530 a chain
-   * - ``ldq_top``
-     - 0 to 31
-     - passed straight to the banks: chain 4k + j is chain j of bank k
-   * - ``ldq_top``
-     - 32 to 38 (``clk``)
-     - the top's ``clk`` flops, about 3,000 (estimate)
-   * - ``ldq_top``
-     - 39 (``rp_clk``)
-     - the top's ``rp_clk`` flops, about 80 (estimate)
+Every pin of a clock tree (buffers, gates, registers, macro and bank clock pins) is held to 60 ps of slew at
+the TT corner, and in the ``func`` mode every register that faces a port must be within 62.5 ps of the mean clock
+arrival of its level. The port budgets are measured from that mean arrival (see Budgets).
 
 Clock gates are instantiated in the RTL through ``ldq_clock_gate``, which wraps ``ICGx1_ASAP7_75t_R`` with
 SE driven by ``scan_en``. The flow infers none. We do this because the platform's gate map ties SE low,
@@ -533,52 +526,251 @@ which would stop a gated register from shifting. A caller ORs its synchronous re
 enable so that reset reaches gated flops. Gates serve the age flops (one for each entry), pipeline registers
 and counters.
 
+Bank tree
+~~~~~~~~~
+
+The bank's tree is built by the flow's tree builder from ``BUFx4``, ``BUFx8`` and ``BUFx12``. The 16 macro
+clock pins are held back from the tree builder, which would otherwise give them a tree of their own, and
+are then driven from leaves of the register tree through eight macro clock buffers, one a macro. The
+bank's Liberty views state the insertion delay of its clock pin, and the top's tree builder balances each
+bank against it. The figures below are the project's clock report on the extracted final database, without
+OCV derates, and sign-off's port skew.
+
+.. list-table:: Bank clock tree (bank route 4, ps)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - insertion delay to the 2,146 register clock pins, min, mean, max
+     - 206.4, 223.8, 252.8
+     - 149.9, 161.4, 180.9
+     - 117.7, 125.8, 140.2
+   * - skew between register clock pins
+     - 46.5
+     - 31.0
+     - 22.5
+   * - insertion delay to the 16 macro clock pins, min, mean, max (estimate)
+     - 191.5, 199.2, 205.8
+     - 139.4, 145.4, 151.0
+     - 110.0, 115.1, 120.2
+   * - spread over registers and macros (estimate)
+     - 61.3
+     - 41.5
+     - 30.2
+   * - port skew at sign-off (limit 62.5)
+     - 15.8
+     - 10.4
+     - 7.4
+   * - worst tree pin slew, pins over 60 ps of 3,800
+     - 56.8, 0
+     - 41.4, 0
+     - 37.7, 0
+   * - insertion delay in the bank's Liberty views (estimate)
+     - 228.8
+     - 165.6
+     - 129.7
+
+Top tree
+~~~~~~~~
+
+``clk`` enters on the north edge above the north row's centre channel, and ``rp_clk`` on the south edge
+below the south row's centre channel. The channels have no rows, so each clock pin drives a
+``BUFx12_ASAP7_75t_L`` in a short row beside the pin, which drives a second one on the spine's edge row
+below the channel (``clk`` and ``rp_clk`` both at x = 244.9 um and 245.1 um). They were added after top
+route 2, whose worst clock pin was the root buffer's input at the end of the long wire from the ``clk`` pin
+down the channel. From the spine buffer the flow's tree builder builds the tree of each clock with
+``BUFx4`` to ``BUFx12`` and balances every bank clock pin against the insertion delay in the bank's views.
+
+The table holds the figures of the current top. They come from the project's clock report on the
+extracted final database, without OCV derates, and from sign-off's clock checks.
+
+.. list-table:: Top clock tree (top route 4, ps)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``clk`` insertion delay to the top's 1,792 register clock pins, min, mean, max
+     - 472.6, 560.5, 687.4
+     - 340.8, 412.2, 531.6
+     - 267.0, 329.1, 441.8
+   * - ``clk`` arrival at the eight bank clock pins, min, mean, max
+     - 312.7, 357.2, 382.8
+     - 236.5, 273.8, 287.0
+     - 193.8, 226.8, 238.6
+   * - ``clk`` arrival inside the banks, min, max (estimate)
+     - 541.5, 611.6
+     - 402.1, 452.5
+     - 323.5, 368.3
+   * - ``clk`` skew over registers and bank insides
+     - 214.9
+     - 190.8
+     - 174.8
+   * - ``clk`` port skew at sign-off (limit 62.5), port registers over of 1,255
+     - 116.4, 301
+     - 108.6, 102
+     - 101.8, 25
+   * - ``clk`` worst tree pin slew, pins over 60 ps of 2,834
+     - 233.8, 521
+     - 195.7, 421
+     - 195.9, 366
+   * - ``clk`` worst register pin slew at sign-off, pins over 60 ps of 1,868
+     -
+     - 143.7, 342
+     -
+   * - ``rp_clk`` insertion delay to 76 register clock pins, min, mean, max
+     - 165.0, 167.6, 170.2
+     - 122.2, 124.5, 126.9
+     - 97.7, 100.0, 102.3
+   * - ``rp_clk`` skew, worst tree pin slew (0 of 112 pins over 60 ps)
+     - 5.2, 49.1
+     - 4.7, 44.0
+     - 4.6, 41.8
+
+In top route 4 the ``clk`` tree misses both limits and the ``rp_clk`` tree meets both. The ``clk`` tree's
+clock gates are ``ICGx1`` cells far from the root of their subtree, and its leaf buffers drive loads spread
+along the spine. The hold misses at FF on the register port's scan inputs follow from it (see Budgets).
+
+
+Scan
+----
+
+Every flop is on a scan chain, and a chain carries one clock and at most 600 flops. The ASAP7 scan flops have
+no asynchronous reset, which is one reason why all resets are synchronous. The flow swaps in the scan flops
+at the floorplan and stitches the chains by location after global placement. In the RTL the top's
+``scan_out[39:32]`` are tied low, so the top's own chains exist only in the netlists.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 16 14 12 58
+
+   * - Level
+     - Chains
+     - Clock
+     - Flops (bank route 4, top route 4)
+   * - ``ldq_bank``
+     - 0 to 3
+     - ``clk``
+     - 537, 537, 537 and 535, 2,146 in all
+   * - ``ldq_top``
+     - 0 to 31
+     - ``clk``
+     - chain 4k + j is chain j of ``u_bank<k>``, passed straight from ``scan_in`` to the bank and from the
+       bank to ``scan_out``
+   * - ``ldq_top``
+     - 32 to 38
+     - ``clk``
+     - 256 each, the top's own ``clk`` flops
+   * - ``ldq_top``
+     - 39
+     - ``rp_clk``
+     - 76, the register port's front end
+
+The top holds 40 chains and 19,036 flops. No chain ends on the first stage of a synchroniser. The project's
+shift simulation passed through every chain of both final databases (bank route 4, top route 4).
+
 
 Floorplan
 ---------
 
-Bank
-~~~~
+Bank outline
+~~~~~~~~~~~~
 
-The bank outline is a 2:1 rectangle with all pins on one long edge, sized at 54% starting utilisation of
-cells and macros. We estimate 20,000 cells at about 0.12 um2 each (2,400 um2) and eight macros of
-6.08 by 16.8 um (8 x 102.1 = 817 um2). That is 3,217 um2, and at 54% about 5,960 um2, so the first outline is
-about 108 by 54 um. The outline is set again from the trial synthesis area.
+The bank is a 2:1 rectangle with all pins on one long edge, sized for 54% starting utilisation of cells and
+macros. The trial synthesis at 64 sets gave 2,340.7 um2 of cells, 152.9 um2 more once the flops become scan
+flops, and 817.2 um2 for the eight macros of 6.08 by 16.8 um, 3,310.8 um2 in all (bank trial synthesis).
+At 54% the core needs 6,131 um2. The core keeps a 1.08 um margin to the die edge, so a core of height h
+has a width of 2h + 2.16 um and h = 54.83 um. The die height, h + 2.16 um, is rounded up to a multiple of
+0.54 um (two rows), which gives the outline below.
 
-The eight macros sit in a row along the edge away from the pins (the north edge at R0), way 0 on the west
-half and way 1 on the east half. The macro pins are on one long side, so the macros are placed in four
-back-to-back pairs whose pin sides face logic channels of about 8 um. Four pairs and five channels take
-about 89 um of the 108. The macros block M1 to M4, so only M5 crosses them. The compare logic sits below its
-way, the valid and age flops across the middle, and the request and result registers along the pin edge.
-Pins are on the south edge at R0, in this order from west to east: inserts, checks, rejects, retire,
-flush, reset and clock, results and evictions, then scan.
+.. list-table:: Bank outline
+   :header-rows: 1
+   :widths: 50 50
 
-Top
-~~~
+   * - Figure
+     - Value
+   * - die
+     - 114.48 by 57.24 um, 6,552.8 um2
+   * - core
+     - 112.32 by 55.08 um, 6,186.6 um2
+   * - starting utilisation of the core
+     - 53.5% (bank trial synthesis)
+   * - utilisation of the final database
+     - 59.6%, 23,965 placed cells (bank route 4)
+
+The outline is frozen, and sign-off holds the die area to 6,552 to 6,553 um2.
+
+The eight macros stand in a row along the north edge at R0, way 0 in the west half and way 1 in the east
+half. Their pins are on one long side, so they are placed in four pairs. The west macro of a pair keeps
+its pins on its west side (MX) and the east one faces east (R180), so that the pins of two neighbouring
+pairs face one logic channel of 8 um. Both are upside down, which puts their clock pins 1.3 um above the
+row under the macros, where the macro clock buffers stand. Four pairs and three channels take 72.6 um in
+the middle of the core. The macros block M1 to M4, so only M5 crosses them. The compare logic sits below
+its way, the valid and age flops across the middle, and the request and result registers along the pin
+edge.
+
+The 217 pins are on M3 along the south edge at R0, grouped by fractions of the die width from west to
+east. Inserts and checks take 3% to 42%, then rejects, results and evictions to 50%, then clock, reset,
+retire and flush to 58%, and scan from 90% to 97%.
+
+Top outline
+~~~~~~~~~~~
 
 The top places the banks in two rows of four around a horizontal spine that holds the top's logic. North
 row banks (``u_bank0`` to ``u_bank3``, west to east) are at R0 with pins facing south. South row banks
 (``u_bank4`` to ``u_bank7``) are at MX with pins facing north, which keeps the pin order from west to east.
+Bank corners sit on a 0.432 um grid in x, a common multiple of the site width and the M1, M3 and M5 pitches,
+so that the banks' M3 pins and their mirrored copies stay on the top's tracks.
 
-The top's 12,000 cells would fit in about 8 um of spine, but about 500 nets (estimate) run along it
-between bank columns. A 20 um spine has 416 M4 and 312 M6 tracks, so those nets take about 70% of them
-before any local routing. We therefore set the spine at 20 um or more. The plain channels between banks
-in a row are at most 10 um (Requirements, section 4). The die is then about 4 x 108 + 3 x 10 plus a few
-microns at each end, or 470 um wide, and 2 x 54 + 20 plus a margin, or 130 um tall. These are estimates
-until the bank outline is fixed.
+The plain channels between banks in a row must be at most 10 um (Requirements, section 4). We use 8.64 um,
+20 steps of the 0.432 um grid. The channels hold no rows, apart from the two short rows of the clock port
+buffers.
+
+The spine's height is set by the wires along it, not by its cells. The top's cells would fit in about 8 um,
+but about 1,040 nets cross the middle of the placed spine (top placements 2 and 3). After the global router's
+derating, M2, M4 and M6 give about 51 tracks a micron there. A 21.6 um spine (1,100 tracks) stalled in global
+routing at an overflow of 13 to 15 at its centre, and a 24.3 um spine (1,240 tracks, 84% taken by the
+crossing nets) routed without overflow (top placements 2 and 3). The spine is therefore 24.3 um, 90 rows.
+
+.. list-table:: Top outline
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Figure
+     - Value and derivation
+   * - die width
+     - 4 x 114.48 + 3 x 8.64 = 483.84 um of bank row, plus 6.048 um at each end, 495.936 um
+   * - die height
+     - 2 x 57.24 + 24.3 = 138.78 um
+   * - die area
+     - 68,826 um2, 80.7% of it under banks and cells (top route 4)
+   * - bank origins, x
+     - 6.048, 129.168, 252.288 and 375.408 um for the four columns
+   * - bank origins, y
+     - 81.54 um for the north row (R0), 0 for the south row (MX)
+   * - spine
+     - y = 57.24 to 81.54 um
+   * - cells of the top
+     - 17,636 after synthesis, 24,054 placed on the final database, 3,090.5 um2 (top route 4)
 
 Inserts and stores enter at the west end of the spine and snoops at the east end. Retire, flush,
 violations, ``clk`` and ``rst_n`` come from the north edge above the north row's centre channel, and the
-register port and scan from the south edge through the south row's centre channel. Check queues and skid
-buffers sit at their ports, and M, O, the reject output registers and the done registers at the spine's
-centre under the north pins. Each bank's arbiter copy and input multiplexers are left to the placer, which
-keeps them between the ports and their bank. Held beside their banks, they made every insert and check
-bus reach all four bank columns, and the nets crossing the spine's centre rose from about 940 to 1,420. The 395 west pins do not fit
-beside the spine alone, so they are spread over the whole west edge on M4 and M6.
+register port and scan from the south edge through the south row's centre channel. Integration notes,
+section Pins, gives every group's edge, layers and span. Check queues and skid buffers sit at their ports,
+and M, O, the reject output registers and the done registers at the spine's centre under the north pins.
+Each bank's arbiter copy and input multiplexers are left to the placer, which keeps them between the ports
+and their bank. Held beside their banks, they made every insert and check bus reach all four bank columns,
+and the nets crossing the spine's centre rose from 942 to 1,420 (top route 4).
 
-A third of the M7 tracks is reserved for the core's rename-to-scheduler buses by routing blockages spread
-evenly across the whole die (for example, 2 um in every 6 um). Supply straps come out of the other two
-thirds.
+A third of the M7 tracks is reserved for the core's rename-to-scheduler buses. Routing obstructions cover
+16 of every 48 M7 tracks (1.024 um of every 3.072 um) over the full height of the die, 162 groups and 2,592
+of the 7,749 tracks, or 33.45% (top route 4). The top's M7 straps stand in the free bands, and its signals
+use the other tracks (5,176 um of M7 wire in top route 4).
 
 .. list-table:: Layer use
    :header-rows: 1
@@ -589,7 +781,7 @@ thirds.
      - Top
    * - M1 to M5
      - signals, M1 and M2 rails, M5 supply straps (the bank's supply pins)
-     - signals in the spine and channels
+     - signals in the spine and channels, rails
    * - M6
      - none
      - horizontal signals, also over the banks, supply straps onto bank M5
@@ -598,85 +790,187 @@ thirds.
      - vertical signals on two thirds of the tracks, supply straps
    * - M8, M9
      - none
-     - supply mesh
+     - supply mesh, M9 straps as the supply pins
 
 
 Power grid
-~~~~~~~~~~
+----------
 
-The top's supply pins are its M9 straps, so the core's grid feeds the block from above over its whole
-area. M9 straps (1.6 um) run north to south at 24.576 um a pair, M8 straps (1.6 um) east to west at
-21.6 um a pair, and M7 straps (0.544 um) sit in the free bands of the M7 reservation at 12.288 um a
-pair. Over the banks, M6 straps at 8.64 um a pair join the M7 straps to the banks' M5 supply pins. In the
-spine, every M1 and M2 rail under an M7 strap of its net is joined to it by a stack of vias from M2 to M7.
+The grid runs from the top's M9 straps, which are the block's supply pins, down to the rails of both levels.
+The core's grid lands on the M9 straps, so the block is fed from above over its whole area.
 
-The stacks have a routing cost. Their pads on M3 to M6 cut 31% of the spine's M4 tracks and 52% of its M6
-tracks at every strap, so those tracks carry no long wire. Global routing counts them as lost inside the
-spine, and no cell is placed under an M7 strap there, where the M3 pads leave its pins little access.
-
-The top's share of the static drop is 1.5% a rail, and we divide it by layer as follows. The shares
-were found by setting one group of layers to no resistance at a time, on the first routed top with its
-M9 straps as the supply (worst drop 0.58% on both rails). They do not add, since each group was taken out
-alone.
-
-.. list-table:: Static drop budget of the top's grid (% of 0.7 V, worst instance)
+.. list-table:: Supply grid by layer
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 12 12 14 20 42
 
-   * - Layers
+   * - Layer
+     - Level
+     - Width (um)
+     - Pitch of a pair (um)
+     - Placement and connection
+   * - M1, M2
+     - both
+     - 0.018
+     - 0.54
+     - rails on every row, joined by V1
+   * - M5
+     - bank
+     - 0.12
+     - 2.7
+     - vertical straps over the core, joined to the rails by stacks from M2, and the bank's supply pins.
+       Extra straps at 1.216 um over the macros join their M4 pins.
+   * - M6
+     - top
+     - 0.288
+     - 8.64
+     - horizontal straps over the banks only, from the banks' M5 pins to the M7 straps
+   * - M7
+     - top
+     - 0.544
+     - 12.288
+     - vertical straps in the free bands of the reservation, VDD and VSS 3.072 um apart. In the spine each
+       rail under a strap of its net is joined to it by a via stack from M2 to M7 with a 78 nm V6 cut pitch.
+   * - M8
+     - top
+     - 1.6
+     - 21.6
+     - horizontal mesh, VDD and VSS 10.8 um apart
+   * - M9
+     - top
+     - 1.6
+     - 24.576
+     - vertical straps over the full height, VDD and VSS 12.288 um apart, 20 of each net, the supply pins
+
+The spine rails go straight up to M7, because an M6 strap along the rails would cut off those beneath it.
+The via stacks have a routing cost. Their pads on M3 to M6 cut 155 of the spine's 506 M4 tracks (31%) and
+196 of its 379 M6 tracks (52%) at every strap (top route 4), so those tracks carry no long wire. No cell is
+placed under an M7 strap inside the spine, where the M3 pads leave its pins little access.
+
+Static drop budget
+~~~~~~~~~~~~~~~~~~
+
+Static IR drop is limited to 2% of 0.7 V a rail, measured from the M9 pins. The drops of the two levels add,
+so the budget is shared as 0.5% inside a bank and 1.5% in the top's grid. The bank's share covers the drop
+below its M5 pins, and the top's share the drop from the M9 pins down to the top's rails and to the banks'
+M5 pins. The macros are taken at 1.2 mW each.
+
+We divided the top's 1.5% by layer as below, from the shares that the first routed top gave with its M9 straps
+as the supply, found by setting one group of layers to no resistance at a time (the rows of top route 2 in
+the next table). That top counted no bank
+current, so the split holds for the top's own cells only. It has not been set again with the banks' current
+(75 mA a bank) counted.
+
+.. list-table:: Static drop budget (% of 0.7 V, worst instance)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Part
      - Budget
-     - VDD share
-     - VSS share
-   * - M8 and M9 mesh, V7 and V8
-     - 0.20
-     - 0.04
-     - 0.06
-   * - M7 straps and V6
-     - 0.30
-     - 0.13
-     - 0.17
-   * - stacks from M2 to M6 (V2 to V5)
-     - 0.30
-     - 0.09
-     - 0.14
-   * - M1 and M2 rails, V1
-     - 0.70
-     - 0.48
+   * - inside a bank, below its M5 pins
      - 0.50
-   * - all
+   * - top, M8 and M9 mesh, V7 and V8
+     - 0.20
+   * - top, M7 straps and V6
+     - 0.30
+   * - top, stacks from M2 to M6 (V2 to V5)
+     - 0.30
+   * - top, M1 and M2 rails, V1
+     - 0.70
+   * - top in all
      - 1.50
-     - 0.58
-     - 0.58
+   * - block in all
+     - 2.00
 
-The rails take most of the drop, at clusters of clock buffers beside the insert skid buffers, where
-cells draw several times the spine's mean current.
+The bank meets its share with 0.39% on VDD and 0.35% on VSS (bank route 4, estimate). The table below holds
+the figures of the top's grid. Sign-off's analysis draws each bank's current at the single node that it
+reports for the bank and spreads it through the bank's M5 pin straps, so it counts the drop in those straps
+a second time. The project therefore also reran sign-off's analysis with the banks' M5 straps set to no
+resistance, and with other groups of layers set to none.
+
+.. list-table:: Static drop of the top's grid (% of 0.7 V, worst instance)
+   :header-rows: 1
+   :widths: 50 24 26
+
+   * - Analysis
+     - Run
+     - Worst drop
+   * - sign-off, each bank drawn at one node, worst at the nodes of ``u_bank2`` and ``u_bank7`` (estimate)
+     - top route 4
+     - 3.10 on VDD, 2.83 on VSS
+   * - the same with the banks' M5 straps at no resistance (estimate)
+     - top route 4
+     - 1.11 on VDD, 1.19 on VSS
+   * - the same with M8 and M9 at no resistance, banks at one node (estimate)
+     - top route 4
+     - 2.67
+   * - the same with M7 at no resistance, banks at one node (estimate)
+     - top route 4
+     - 2.07
+   * - the same with M6 at no resistance, banks at one node (estimate)
+     - top route 4
+     - 2.33
+   * - no bank current, M9 straps as the supply
+     - top route 2, analysed in top route 4
+     - 0.58 on both
+   * - the same with M8, V7 and V8 at no resistance
+     - top route 2, analysed in top route 4
+     - 0.54 on VDD, 0.52 on VSS
+   * - the same with M7 and V6 at no resistance
+     - top route 2, analysed in top route 4
+     - 0.45 on VDD, 0.41 on VSS
+   * - the same with V2 to V5 and M3 to M6 at no resistance
+     - top route 2, analysed in top route 4
+     - 0.49 on VDD, 0.44 on VSS
+   * - the same with M1, M2 and V1 at no resistance
+     - top route 2, analysed in top route 4
+     - 0.10 on VDD, 0.08 on VSS
+   * - power drawn at TT on the bench's workload (estimate)
+     - top route 4
+     - 428 mW, of which 420 mW in the banks
+
+The estimate with the banks' M5 straps ideal is within the top's share. Sign-off's figure is listed in the
+pending list as a fault of the analysis, since it counts the drop in the banks' straps at the top as well.
+
 
 Budgets
 -------
 
 The period is 1.25 ns at SS, 0.63 V, 100 C with 5% OCV and 35 ps setup uncertainty, which leaves about
-1,215 ps for logic and wire before OCV. All figures below are estimates until placed timing exists.
+1,215 ps for logic and wire before OCV. The plan's estimates are kept in the table, beside what the runs
+measured.
 
 .. list-table:: Critical cycles
    :header-rows: 1
-   :widths: 28 52 20
+   :widths: 22 36 14 28
 
    * - Path
      - Parts
-     - Total
+     - Planned
+     - Measured
    * - cycle 1, forward
      - clock to output 95, spine wire 250, insert and check arbiters with data mux 600, setup 23, and the
        bank's pin-to-register wire
      - about 1,050 ps
+     - arrival 1,052 ps at a bank's request pins, ideal clocks (top placement 1). In flat timing, -17.0 ps on
+       three insert paths into ``u_bank7`` (top route 4, estimate)
    * - cycle 1, pop loop at a port
      - local arbiter copy, pop, occupancy and ready
      - about 860 ps
+     - +145 ps slack, ideal clocks (top placement 1)
    * - cycle 3, SRAM read
      - macro 240 (218 derated by 10%), depth mux 40, bypass 30, compare 200
      - about 510 ps and wire
+     - at least +78.8 ps, the bank's worst setup into a register at SS (bank route 4, estimate)
    * - cycle 0, flush pin
      - input delay 680, 60 um of wire, 12-bit age compare and mux, setup
      - about 1,000 ps
+     - at least +2.7 ps at SS, the top's worst, and +160.3 ps at TT, where ``flush_age[2]`` to
+       ``u_merge.m_valid`` is the top's worst path (top route 4)
+   * - cycle 5, bank result to the merge register
+     - bank result register, spine wire, oldest of eight, setup
+     -
+     - +2.7 ps at SS from ``u_bank3/res_age[8]`` to ``u_merge.m_age[1]``, the top's worst setup (top route 4,
+       estimate)
 
 The bank's port budgets come from the same cycle plan. Each is the delay allowed outside the bank,
 measured against the mean clock arrival, and the bank keeps the rest of the 1.25 ns.
@@ -690,30 +984,36 @@ measured against the mean clock arrival, and the bank keeps the rest of the 1.25
      - Derivation
    * - ``ins_*``, ``chk_*`` in
      - 0.85 ns
-     - cycle 1: spine register, spine wire, arbiter copy and data mux beside the bank. The bank keeps
-       0.40 ns for pin to input register.
+     - Cycle 1 holds the spine register, the spine wire, and the arbiter copy and data mux beside the
+       bank. The bank keeps 0.40 ns from pin to input register.
    * - ``ret_*``, ``flush_*``, ``rst_n`` in
      - 0.60 ns
-     - cycle 1: a spine register and the broadcast wire. The bank registers these before the per-entry
-       compare.
+     - Cycle 1 holds a spine register and the broadcast wire. The bank registers these before the
+       per-entry compare.
    * - ``rej_*`` out
      - 0.70 ns
-     - cycle 3: the reject crosses the spine to the top reject register. The bank keeps 0.55 ns for its
+     - In cycle 3 the reject crosses the spine to the top reject register. The bank keeps 0.55 ns for its
        register, the flush gating and the wire to the pin.
    * - ``res_*``, ``evict_*`` out
      - 0.85 ns
-     - cycle 5 at the top: oldest of eight banks and the merge register. The bank keeps 0.40 ns for its
-       result register and the flush gating.
+     - Cycle 5 at the top picks the oldest of eight banks into the merge register. The bank keeps 0.40 ns
+       for its result register and the flush gating.
    * - ``scan_*`` (``shift``)
      - 4.0 ns
      - shift at 100 MHz, in and out
 
-Note that the forward estimate for cycle 1 puts the bank's insert and check pins at about 945 ps
-(95 + 250 + 600), while the port budget allows 850 ps. The arbiter copy and data mux must therefore fit in
-about 500 ps, or the budget must move toward the bank, which needs well under its 0.40 ns. Placed timing
-of the top decides which.
+The plan's forward estimate for cycle 1 put the bank's request pins at about 945 ps (95 + 250 + 600), over
+the 850 ps that the budget allows. Placed timing settled it without moving the budget. Inside the bank
+every path into a register, those from the request pins included, has at least +78.8 ps at SS, and the
+bank's worst setup is +46.2 ps on the ``rej_valid`` output (bank route 4, estimate). The top meets its
+0.85 ns through the bank's views with +2.7 ps (top route 4, estimate). Flat timing of the same top reads -17.0 ps on three
+insert paths into ``u_bank7``, so the split has no margin left at that bank.
 
-Static IR drop is limited to 2% a rail in all, shared as 0.5% inside a bank and 1.5% in the top's grid,
-because the two drops add. The macros are taken at 1.2 mW each, 9.6 mW a bank. SLVT cells are at most 25%
-of the cells at each level, and LVT is unrestricted. The cell budgets are 20,000 a bank and 12,000 at the
-top, 172,000 in all, with a sign-off ceiling of twice each.
+Hold is met inside the bank at every corner, with +5.3 ps at FF (bank route 4). The top misses hold by
+22.0 ps at FF on 74 endpoints and by 7.1 ps at TT on 3, all scan inputs of the register port's counters and
+read data, whose capture clocks come late on the ``clk`` tree (top route 4).
+
+SLVT cells are at most 25% of the cells at each level, and LVT is unrestricted. The final databases hold
+0.3% (bank route 4) and 17.6% (top route 4). The cell budgets are 20,000 a bank and 12,000 at the top,
+172,000 in all, with a sign-off ceiling of twice each. Synthesis gave 20,570 a bank (bank route 4) and
+17,636 at the top (top route 4), and sign-off counts 175,924 logic cells over both levels (top route 4).

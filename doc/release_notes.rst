@@ -1,0 +1,152 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release commit: (set at release)
+
+Release 1.0 is the address-indexed load queue at full size, ``ldq_top`` with its eight ``ldq_bank``
+partitions, on the RTL frozen at commit 8cecca1. The bank is signed off. The top is built on the signed-off
+bank through detailed routing, GDS and a full sign-off run, and is **not signed off**. Every item that keeps
+it from sign-off is listed below with its figure and cause.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Level
+     - Sign-off
+     - State
+   * - ``ldq_bank``
+     - SIGNOFF PASS
+     - 29 checks pass, the frozen outline's goal included, and the rest do not apply (bank route 4, bank
+       flow of commit a49b6ef)
+   * - ``ldq_top``
+     - FAIL
+     - setup, routing, lvs, drc, levels, grid, equivalence and every function check pass. Hold, slew, the
+       clock tree, IR drop and one planted fault are open (top route 4, flow of commit df1bfaa, final stage
+       of commit add97c1).
+
+Contents
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Part
+     - Contents
+   * - RTL
+     - SystemVerilog of both levels, one module per file, with the register file's simulation model
+   * - flow
+     - synthesis, scan, floorplan, power grid, placement, clock tree, routing and final stage of both
+       levels, with the constraints of the ``func`` and ``shift`` modes
+   * - views
+     - GDS, LEF abstract, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, pin-order tables and a
+       manifest for each level, written by ``make handoff`` (Integration notes, section Hand-off views)
+   * - documents
+     - Specification, Interface, Register map, Design review, Model checking, Integration notes, these notes,
+       and a record of each run that decided something
+   * - sign-off
+     - the configurations of both levels with the specification's limits, and the pending list
+
+.. list-table:: Tests
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Test
+     - Result in 1.0
+   * - top testbench, 12 runs
+     - pass on RTL, on the synthesised netlist and on the final netlist, each from three seeds and all-ones
+       (top route 4). Lines and branches 100% covered, mutants 29 of 30 caught and 19 of 20 in control
+       logic.
+   * - bank testbench, 10 runs
+     - pass on RTL and both netlists (bank route 4). Lines and branches 100% covered, mutants 30 of 30 and
+       19 of 20 in control logic.
+   * - bench figures
+     - check to violation 7 cycles, 3 inserts and 3 checks a cycle, inserts to one set 1 cycle apart
+       (sign-off's bench, top route 4)
+   * - equivalence
+     - netlists against RTL and synthesis at both levels, with ``scan_en`` low
+   * - reference model
+     - the Python model's tests, run in CI
+   * - Murphi models
+     - the ordering model and the bank pipeline model, no error (Model checking, section Sizes and results).
+       They run by ``make model`` outside CI.
+   * - four-state reset simulation
+     - both resets from time 0. It passes without its planted fault and fails with it in sign-off's fault
+       check (top route 4).
+   * - scan shift simulation
+     - every chain of both final databases (bank route 4, top route 4)
+   * - project checks
+     - floorplan and scan targets, macros, SLVT share, clock report and flat timing. The bank's floorplan,
+       macro and SLVT checks and the top's SLVT check fail on their planted faults in sign-off (bank
+       route 4, top route 4). The top's floorplan fault could not run (see Pending items).
+
+
+Pending items
+~~~~~~~~~~~~~
+
+These are the rows of the pending list for 1.0. The benches have no pending list of their own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Figure and cause
+   * - ``ldq_top:slack:hold/*``
+     - -22.0 ps at FF (74 endpoints, 0.50 ns in all) and -7.1 ps at TT (3 endpoints), on scan inputs of the
+       register port's counters and read data. The extracted clock tree moved the capture clocks away from
+       the flow's estimate, on which repair had met hold (top route 4).
+   * - ``ldq_top:electrical:slew/*``
+     - 149 pins over 0.32 ns at SS (worst 0.48 ns), on nets of about 50 loads driven by a single ``BUFx6f``
+       or ``BUFx10`` repeater, which the flow's estimate left under 80% of the limit (top route 4).
+   * - ``ldq_top:clocks:slew/*``
+     - 342 of 1,868 clock pins over 60 ps at TT (worst 143.7 ps). The clock gates are ``ICGx1`` cells with
+       68 to 85 um to the root of their subtree, and leaf buffers drive loads spread 55 to 106 um along the
+       spine (top route 4).
+   * - ``ldq_top:clocks:port_skew/*``
+     - 116 ps at SS against 62.5 ps, 301 of 1,255 port registers over, from the same tree, whose gated
+       branches arrive up to 116 ps after the mean (top route 4).
+   * - ``ldq_top:ir:drop/*``
+     - listed as a fault of the analysis. 3.10% on VDD and 2.83% on VSS at one point in the worst banks,
+       because the analysis draws each bank's 52.5 mW (75 mA) at the single node that it reports for the
+       bank and spreads it through the bank's M5 pin straps. With those pins ideal, the same analysis reads
+       1.11% and 1.19%, an estimate. The bank's own analysis covers its straps (top route 4).
+   * - ``top-clock-report``
+     - 421 clock tree pins over 60 ps at TT (worst 195.7 ps at a leaf buffer input of the spine registers'
+       tree), in the project's clock report (top route 4).
+   * - ``ldq_top:faults:*``
+     - the planted fault ``top_south_row_unmirrored`` fails in sign-off's copy before it is planted. The
+       stage stamps key on resolved paths, so the copy reruns the top's synthesis, and the copy lacks the
+       platform's Liberty files over 1 MB. It was not run outside sign-off.
+
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- The top's ``clk`` tree is the main open item, and the hold misses at FF follow from it. A trial step that
+  resizes and splits the tree after it is built cut the project's estimate from 464 to 13 pins over the
+  slew limit at TT, but it is not in the flow and has not been routed (top route 4).
+- The top's drop budget by layer was set before the banks' current was counted, and only an estimate
+  with the banks' pins ideal meets the top's share.
+- Flat timing of the top with the current bank reads -17.0 ps of setup at SS on three insert paths into
+  ``u_bank7``, where sign-off through the bank's views reads +2.7 ps. It also shows one path from a bank to
+  the top's reject register 2.5 ps short of hold at FF (top route 4).
+- The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing may lose
+  inside a bank. Flat timing of the current top shows no hold miss inside a bank, with +3.0 ps at worst
+  (bank route 4, top route 4).
+- The register file has a typical-only timing view. Timing through the macros, the bank's views, and the
+  power and IR drop of both levels are estimates.
+- The DRC deck ran on a sample of windows (36 of 72 in the bank, 140 of 700 in the top). The kit has no LVS
+  deck, so sign-off's lvs traces the metal to the cells' pins without extracting devices, and the kit has
+  no antenna rules. The register files are empty cells in the GDS.
+- The four-state reset simulation covers both resets together from time 0 with one seed. Each reset alone
+  and in mid-traffic is covered by the RTL benches only.
+- The scan shift simulation's pattern comparison has been seen failing only through the chain trace, not
+  through a simulated mismatch.
+- In random traffic the top bench checks that each violation is the oldest that its scoreboard can rule on,
+  and checks MERGES and EVICTIONS only loosely. Exact results under contention are checked in directed runs.
+- The top's stage stamps key on resolved paths, so any copy of the project reruns the whole top flow.
