@@ -308,7 +308,6 @@ module ldq_top_tb;
   int unsigned n_st    = 0;
   int unsigned n_snp   = 0;
   int unsigned n_vio   = 0;
-  int unsigned n_evict = 0;
   int unsigned n_flush = 0;
 
   // Per-cycle history, indexed by cycle modulo HIST
@@ -316,6 +315,8 @@ module ldq_top_tb;
   logic [11:0] h_va   [HIST];
   logic [1:0]  h_vc   [HIST];
   bit          h_vhs  [HIST];
+  bit          h_fv   [HIST];
+  logic [11:0] h_fa   [HIST];
   bit          h_done [3][HIST];
   bit          h_rej  [3][HIST];
   logic [11:0] h_rage [3][HIST];
@@ -328,6 +329,7 @@ module ldq_top_tb;
       h_va[i]   = '0;
       h_vc[i]   = '0;
       h_vhs[i]  = 1'b0;
+      h_fv[i]   = 1'b0;
       h_nins[i] = 0;
       h_nchk[i] = 0;
       for (int p = 0; p < 3; p++) begin
@@ -343,6 +345,7 @@ module ldq_top_tb;
   bit rst_prev  = 1'b0;
   int rst_start = 0;
   int rst_end   = -100;
+  bit transferred [6];
 
   // Violation output tracking
   bit          prev_vv    = 1'b0;
@@ -715,8 +718,8 @@ module ldq_top_tb;
     n_st    = 0;
     n_snp   = 0;
     n_vio   = 0;
-    n_evict = 0;
     n_flush = 0;
+    model_restart(cyc);
     prev_vv    = 1'b0;
     prev_vhs   = 1'b0;
     prev_flush = 1'b0;
@@ -761,6 +764,361 @@ module ldq_top_tb;
     end
     set_slot[g][n] = l;
     set_n[g] = n + 1;
+  endfunction
+
+  // Merge and eviction counts
+  // The model runs MERGE_LAG cycles or more behind the pins, so that every done pulse
+  // and reject that decides a cycle's results has been seen. Results reach M four
+  // cycles after the check's bank cycle. An eviction leaves its bank one cycle before
+  // its reject reaches the pins and meets the results in M in the reject's cycle,
+  // after a cycle in the eviction register. Where the pins leave an event open it is
+  // counted in u_merges or u_evictions, and the register read is then held to a range.
+  localparam int MERGE_LAG = 48;
+
+  typedef struct {
+    int          at;
+    logic [11:0] age;
+    bit          evict;
+  } arrival_t;
+
+  typedef struct {
+    int x;
+    int at;
+  } event_t;
+
+  arrival_t    arrivals     [$];
+  event_t      reject_ev    [$];
+  event_t      hidden_ev    [$];
+  int          model_cycle  = 0;
+  int          check_next   = 0;
+  bit          m_valid      = 1'b0;
+  logic [11:0] m_age        = '0;
+  int unsigned x_merges     = 0;
+  int unsigned x_evictions  = 0;
+  int unsigned u_merges     = 0;
+  int unsigned u_evictions  = 0;
+  int unsigned model_misses = 0;
+
+  // Terms of the MERGES balance, counted from the last restart or counter write
+  int unsigned base_merges    = 0;
+  int unsigned base_evictions = 0;
+  int unsigned hits_min       = 0;
+  int unsigned hits_max       = 0;
+  int unsigned offers         = 0;
+  int unsigned evict_flushed  = 0;
+
+  function automatic bit flush_names(int t, logic [11:0] a);
+    return h_fv[t % HIST] && at_or_older(h_fa[t % HIST], a);
+  endfunction
+
+  // A load that a flush removed without a reject at the pins may have been
+  // rejected with its reject filtered, so it may never have been stored
+  function automatic bit unsure_stored(int l, int t);
+    return ld[l].flushed && !ld[l].rejected && ld[l].flush_cyc <= t && ld[l].flush_cyc >= ld[l].acc + 2;
+  endfunction
+
+  // Loads that may occupy a set in bank cycle b, the cycle in which load x meets it
+  function automatic int occupants(int x, int b, output int list[SLOTS]);
+    int n;
+    n = 0;
+    for (int j = 0; j < set_n[ld[x].gset]; j++) begin
+      int l;
+      l = set_slot[ld[x].gset][j];
+      if (l == x || ld[l].dropped || ld[l].rejected) continue;
+      if (ld[l].acc > b - 3 || ld[l].gone < b - 1) continue;
+      list[n] = l;
+      n++;
+    end
+    return n;
+  endfunction
+
+  // An eviction entering the eviction register at the end of r - 1 sits in M from
+  // r + 1 until O is free, so a flush from r - 2 to that cycle may remove it
+  function automatic bit evict_flushable(int r, logic [11:0] a);
+    int last;
+    last = r + 1;
+    while (last < cyc - 1 && last < r + HIST / 2 && h_vv[last % HIST] && !h_vhs[last % HIST]
+           && !flush_names(last, h_va[last % HIST]))
+      last++;
+    for (int t = r - 2; t <= last; t++) begin
+      if (flush_names(t, a)) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  // Reject of x at the pins in cycle r: its bank cycle is r - 2, and an eviction
+  // decided there leaves the bank in r - 1 unless the flush of r - 3 names it
+  function automatic void classify_reject(int x, int r);
+    int list[SLOTS];
+    int n;
+    int younger;
+    int youngest;
+    bit shaky;
+    n = occupants(x, r - 2, list);
+    younger  = 0;
+    youngest = -1;
+    shaky    = 1'b0;
+    for (int i = 0; i < n; i++) begin
+      if (older(ld[x].age, ld[list[i]].age)) younger++;
+      if (youngest < 0 || older(ld[youngest].age, ld[list[i]].age)) youngest = list[i];
+      if (unsure_stored(list[i], r - 2)) shaky = 1'b1;
+    end
+    if (younger == 0 && !shaky && n >= 2) return;
+    if (n == 2 && younger > 0 && !shaky) begin
+      if (flush_names(r - 3, ld[youngest].age)) return;
+      x_evictions++;
+      if (evict_flushable(r, ld[youngest].age)) evict_flushed++;
+      arrivals.push_back('{at: r, age: ld[youngest].age, evict: 1'b1});
+      return;
+    end
+    if (n > 2 && younger == n && !shaky && !h_fv[(r - 3) % HIST]) begin
+      x_evictions++;
+      if (evict_flushable(r, ld[youngest].age)) evict_flushed++;
+      arrivals.push_back('{at: r, age: ld[youngest].age, evict: 1'b1});
+      u_merges++;
+      return;
+    end
+    u_evictions++;
+    evict_flushed++;
+    if (younger > 0) begin
+      arrivals.push_back('{at: r, age: ld[youngest].age, evict: 1'b1});
+      u_merges++;
+    end
+  endfunction
+
+  // Load x removed by the flush of cycle f with no reject seen: if x met a full set
+  // in bank cycle f - 1 or f, its reject was filtered but its eviction was counted.
+  // Such an eviction names a load the same flush removes, so it never meets the merge.
+  function automatic void classify_hidden(int x, int f);
+    for (int b = f - 1; b <= f; b++) begin
+      int list[SLOTS];
+      int n;
+      if (b < ld[x].acc + 2) continue;
+      n = occupants(x, b, list);
+      if (n < 2) continue;
+      for (int i = 0; i < n; i++) begin
+        if (older(ld[x].age, ld[list[i]].age)) begin
+          u_evictions++;
+          evict_flushed++;
+          return;
+        end
+      end
+    end
+  endfunction
+
+  // The oldest load that check c sees in bank cycle p, or -1. It sees loads accepted
+  // with it or earlier, less those that a retire of an earlier cycle or a flush up to
+  // its bank cycle removed. A later load that may have reached the bank by then sets
+  // late.
+  function automatic int violator(int c, int p, output bit late);
+    int v;
+    v = -1;
+    late = 1'b0;
+    for (int j = 0; j < set_n[ck[c].gset]; j++) begin
+      int l;
+      l = set_slot[ck[c].gset][j];
+      if (ld[l].dropped || ld[l].rejected || !check_hits(c, l)) continue;
+      if (ld[l].acc <= ck[c].acc) begin
+        if (ld[l].flushed ? ld[l].flush_cyc > p : ld[l].gone >= p) begin
+          if (v < 0 || older(ld[l].age, ld[v].age)) v = l;
+        end
+      end else if (ld[l].acc < p && ld[l].gone >= ld[l].acc + 1) begin
+        late = 1'b1;
+      end
+    end
+    return v;
+  endfunction
+
+  // Whether check c surely sends a hit to the merge stage that no flush removes
+  // there, and whether it may send one at all. A load stored before the check and
+  // still there at its done pulse is surely seen, and a flush that removed the
+  // reported load would have removed that one too. A load cleared or inserted while
+  // the check waited may or may not be seen, except that a flush accepted within
+  // three cycles of the check reaches the bank before the check's result leaves it.
+  function automatic void hit_bounds(int c, output bit sure, output bit may);
+    int d;
+    d = ck[c].done_cyc;
+    sure = 1'b0;
+    may  = 1'b0;
+    for (int j = 0; j < set_n[ck[c].gset]; j++) begin
+      int l;
+      l = set_slot[ck[c].gset][j];
+      if (ld[l].dropped || ld[l].rejected || !check_hits(c, l)) continue;
+      if (ld[l].flushed && ld[l].flush_cyc < ck[c].acc + 4) continue;
+      if (ld[l].acc <= ck[c].acc) begin
+        if (ld[l].gone == NEVER || ld[l].gone >= d) begin
+          may = 1'b1;
+          if (!ld[l].flushed || ld[l].flush_cyc > ld[l].acc + REJ_MAX) sure = 1'b1;
+        end else if (ld[l].gone > ck[c].acc) begin
+          may = 1'b1;
+        end
+      end else if (ld[l].acc <= d - 6 && ld[l].gone > ld[l].acc) begin
+        may = 1'b1;
+      end
+    end
+  endfunction
+
+  // Check c reaches the merge stage four cycles after its bank cycle, which is
+  // acc + 1 when its done came in cycle 7. A later done leaves the cycle open unless
+  // the hit went straight through M, which places it two cycles before the done.
+  // Any flush that names the hit up to the merge stage removes it.
+  function automatic void classify_check(int c);
+    int v;
+    int a;
+    int d;
+    bit late;
+    bit open;
+    bit sure;
+    bit may;
+    if (ck[c].quiet) return;
+    hit_bounds(c, sure, may);
+    if (sure) hits_min++;
+    if (may) hits_max++;
+    d = ck[c].done_cyc;
+    a = ck[c].acc + 5;
+    open = 1'b0;
+    if (d != ck[c].acc + 7) begin
+      int prev;
+      bit straight;
+      prev = -1;
+      for (int i = c - 1; i >= 0 && i >= c - 64; i--) begin
+        if (ck[i].port == ck[c].port) begin
+          prev = ck[i].done_cyc;
+          break;
+        end
+      end
+      straight = prev < d - 1 && (!h_vv[(d - 2) % HIST] || h_vhs[(d - 2) % HIST])
+                 && (!h_vv[(d - 1) % HIST] || h_vhs[(d - 1) % HIST]);
+      v = violator(c, d - 6, late);
+      if (straight && v >= 0 && !late) a = d - 2;
+      else open = 1'b1;
+    end
+    v = violator(c, a - 4, late);
+    if (open) begin
+      int w;
+      w = violator(c, d - 6, late);
+      if (v < 0 && w < 0 && !late) return;
+      u_merges++;
+      if (v < 0) return;
+    end
+    if (v >= 0 && ld[v].flushed && ld[v].flush_cyc <= a) return;
+    if (v >= 0) arrivals.push_back('{at: a, age: ld[v].age, evict: 1'b0});
+  endfunction
+
+  // One cycle of the merge register: the held content moves to O when O is free,
+  // then the survivors of the flushes meet and all but the oldest are counted.
+  // Evictions of one cycle first meet in the eviction register, under the flush
+  // of the cycle before.
+  function automatic void model_merge(int s);
+    bit          free;
+    bit          offer;
+    int          k;
+    int          evictions;
+    logic [11:0] best;
+    logic [11:0] evict_best;
+    offer = h_vv[(s + 1) % HIST] && (!h_vv[s % HIST] || h_vhs[s % HIST] || flush_names(s, h_va[s % HIST]));
+    free  = !h_vv[s % HIST] || h_vhs[s % HIST] || (offer && flush_names(s, h_va[s % HIST]));
+    if (offer) offers++;
+
+    evictions  = 0;
+    evict_best = '0;
+    for (int i = arrivals.size() - 1; i >= 0; i--) begin
+      if (arrivals[i].at != s || !arrivals[i].evict) continue;
+      if (!flush_names(s - 2, arrivals[i].age)) begin
+        if (evictions == 0 || older(arrivals[i].age, evict_best)) evict_best = arrivals[i].age;
+        evictions++;
+      end
+      arrivals.delete(i);
+    end
+    if (evictions > 1) begin
+      x_merges += evictions - 1;
+
+      // Whether evictions discarded in front of the register count when the one kept
+      // is then flushed is not fixed, so the cycle is left open
+      if (flush_names(s, evict_best) || flush_names(s - 1, evict_best)) u_merges++;
+    end
+    if (evictions > 0) arrivals.push_back('{at: s, age: evict_best, evict: 1'b0});
+
+    if (m_valid && (flush_names(s, m_age) || flush_names(s - 1, m_age))) m_valid = 1'b0;
+    if (m_valid && free) begin
+      if (!offer || h_va[(s + 1) % HIST] != m_age) begin
+        model_misses++;
+        u_merges++;
+      end
+      m_valid = 1'b0;
+    end else if (!m_valid && offer) begin
+      model_misses++;
+      u_merges++;
+    end
+
+    k    = m_valid ? 1 : 0;
+    best = m_age;
+    for (int i = arrivals.size() - 1; i >= 0; i--) begin
+      if (arrivals[i].at > s) continue;
+      if (arrivals[i].at == s && !flush_names(s, arrivals[i].age) && !flush_names(s - 1, arrivals[i].age)) begin
+        if (k == 0 || older(arrivals[i].age, best)) best = arrivals[i].age;
+        k++;
+      end
+      arrivals.delete(i);
+    end
+    if (k > 1) x_merges += k - 1;
+    m_valid = k > 0;
+    m_age   = best;
+  endfunction
+
+  // Runs the model up to cycle limit, or as far as done pulses and rejects allow
+  function automatic void model_advance(int limit);
+    while (model_cycle <= limit) begin
+      while (check_next < ck.size() && ck[check_next].acc <= model_cycle - 5) begin
+        if (ck[check_next].done_cyc == NEVER) return;
+        classify_check(check_next);
+        check_next++;
+      end
+      while (reject_ev.size() > 0 && reject_ev[0].at - 1 <= model_cycle) begin
+        classify_reject(reject_ev[0].x, reject_ev[0].at);
+        void'(reject_ev.pop_front());
+      end
+      while (hidden_ev.size() > 0 && hidden_ev[0].at + 1 <= model_cycle) begin
+        classify_hidden(hidden_ev[0].x, hidden_ev[0].at);
+        void'(hidden_ev.pop_front());
+      end
+      model_merge(model_cycle);
+      model_cycle++;
+    end
+  endfunction
+
+  function automatic void model_restart(int t);
+    arrivals.delete();
+    reject_ev.delete();
+    hidden_ev.delete();
+    model_cycle  = t;
+    check_next   = ck.size();
+    m_valid      = 1'b0;
+    x_merges     = 0;
+    x_evictions  = 0;
+    u_merges     = 0;
+    u_evictions  = 0;
+    model_misses = 0;
+    model_set_base(0, 0);
+  endfunction
+
+  function automatic void model_set_base(logic [31:0] merges, logic [31:0] evictions);
+    base_merges    = merges;
+    base_evictions = evictions;
+    hits_min       = 0;
+    hits_max       = 0;
+    offers         = 0;
+    evict_flushed  = 0;
+  endfunction
+
+  // Counters written or frozen from the register port take the model's counts with them
+  function automatic void model_set_counts(logic [31:0] merges, logic [31:0] evictions);
+    model_advance(cyc - 2);
+    x_merges    = merges;
+    x_evictions = evictions;
+    u_merges    = 0;
+    u_evictions = 0;
+    model_set_base(merges, evictions);
   endfunction
 
   // Core model
@@ -966,6 +1324,7 @@ module ldq_top_tb;
         x = match_reject(p, o_rej_age[p], t);
         n_rej++;
         if (x >= 0) begin
+          reject_ev.push_back('{x: x, at: t});
           remove_live(x);
           if (auto_on) begin
             int idx;
@@ -1154,6 +1513,7 @@ module ldq_top_tb;
           ld[l].gone      = t;
           ld[l].flushed   = 1'b1;
           ld[l].flush_cyc = t;
+          if (t >= ld[l].acc + 2) hidden_ev.push_back('{x: l, at: t});
           live_ids.delete(i);
         end
       end
@@ -1188,7 +1548,6 @@ module ldq_top_tb;
     hs = o_vv && d_vready;
     if (hs) begin
       n_vio++;
-      if (o_vc == 2'd2) n_evict++;
       if (auto_on) begin
         if (drv_lr_valid && at_or_older(o_va, drv_lr_age)) core_request_flush(drv_lr_age + 12'd1);
         else core_request_flush(o_va);
@@ -1199,6 +1558,8 @@ module ldq_top_tb;
     h_va[t % HIST]   = o_va;
     h_vc[t % HIST]   = o_vc;
     h_vhs[t % HIST]  = hs;
+    h_fv[t % HIST]   = d_flush;
+    h_fa[t % HIST]   = d_fage;
     h_nins[t % HIST] = nins;
     h_nchk[t % HIST] = nchk;
     prev_vv    = o_vv;
@@ -1247,20 +1608,34 @@ module ldq_top_tb;
       drive_inputs(cyc);
       h_vv[cyc % HIST]   = 1'b0;
       h_vhs[cyc % HIST]  = 1'b0;
+      h_fv[cyc % HIST]   = 1'b0;
       h_nins[cyc % HIST] = 0;
       h_nchk[cyc % HIST] = 0;
     end else begin
       if (!rst_prev) begin
         rst_end = cyc;
         started = 1'b1;
+        transferred = '{default: 1'b0};
       end
       rst_prev = 1'b1;
       if (cyc == rst_end) begin
         check_reset_outputs(cyc);
       end
-      if (cyc == rst_end + 6) begin
-        if (!(o_ins_ready[0] && o_ins_ready[1] && o_ins_ready[2] && o_chk_ready[0] && o_chk_ready[1] && o_chk_ready[2]))
-          error("readies are not all high 6 cycles after the core reset ended");
+
+      // Ready after the core reset
+      // A port must be ready from the sixth cycle after the reset until its first
+      // transfer. Once a transfer has gone in, its buffer may fill behind a bank
+      // conflict and lower ready, so the check stops there.
+      if (cyc >= rst_end + 6) begin
+        for (int p = 0; p < 6; p++) begin
+          bit ready;
+          string name;
+          ready = p < 3 ? o_ins_ready[p] : o_chk_ready[p - 3];
+          name  = p < 3 ? $sformatf("ins%0d", p) : (p < 5 ? $sformatf("st%0d", p - 3) : "snp");
+          if (!transferred[p] && !ready)
+            error($sformatf("%s_ready is low %0d cycles after the core reset ended, with no transfer on the port since",
+                            name, cyc - rst_end));
+        end
       end
       if (started) begin
         monitor_outputs(cyc);
@@ -1270,6 +1645,10 @@ module ldq_top_tb;
         end
         drive_inputs(cyc);
         accept_inputs(cyc);
+        for (int p = 0; p < 3; p++) transferred[p] |= d_ins[p] && o_ins_ready[p];
+        for (int p = 0; p < 2; p++) transferred[p + 3] |= d_st[p] && o_chk_ready[p];
+        transferred[5] |= d_snp && o_chk_ready[2];
+        model_advance(cyc - MERGE_LAG);
       end
     end
 
@@ -1481,9 +1860,36 @@ module ldq_top_tb;
     rp_expect(R_VIOLATIONS, n_vio, {what, " VIOLATIONS"});
     rp_expect(R_FLUSHES, n_flush, {what, " FLUSHES"});
     begin
+      logic [31:0] merges;
       logic [31:0] evictions;
+      int          merged;
+      int          low;
+      int          high;
+      model_advance(cyc - 2);
+      rp_read(R_MERGES, merges);
       rp_read(R_EVICTIONS, evictions);
-      if (evictions < n_evict) error($sformatf("%s EVICTIONS %0d is below the %0d evictions taken at the pins", what, evictions, n_evict));
+
+      // MERGES balance
+      // With the queue drained, every result that reached the merge stage was either
+      // discarded in the merge, removed by a flush or loaded into O, and each load
+      // into O is one new violation at the pins. So the discards equal the evictions
+      // counted plus the check hits, less the violations offered and the results
+      // flushed there. The hits and flushed evictions are taken at their bounds.
+      merged = int'(merges - base_merges);
+      high   = int'(evictions - base_evictions) + int'(hits_max) - int'(offers);
+      low    = int'(evictions - base_evictions) + int'(hits_min) - int'(offers) - int'(evict_flushed);
+      $display("- %s: MERGES %0d, model %0d with %0d open, balance %0d to %0d (hits %0d to %0d, offers %0d, evictions flushed up to %0d); EVICTIONS %0d, model %0d with %0d open; %0d model misses",
+               what, merges, x_merges, u_merges, int'(base_merges) + low, int'(base_merges) + high,
+               hits_min, hits_max, offers, evict_flushed, evictions, x_evictions, u_evictions, model_misses);
+
+      if (u_merges == 0 && merges != x_merges)
+        error($sformatf("%s MERGES %0d, expected %0d", what, merges, x_merges));
+      if (merged < low || merged > high)
+        error($sformatf("%s MERGES %0d, outside the balance of %0d to %0d", what, merges, int'(base_merges) + low, int'(base_merges) + high));
+      if (u_evictions == 0 && evictions != x_evictions)
+        error($sformatf("%s EVICTIONS %0d, expected %0d", what, evictions, x_evictions));
+      if (u_evictions != 0 && (evictions < x_evictions || evictions > x_evictions + u_evictions))
+        error($sformatf("%s EVICTIONS %0d, expected %0d to %0d", what, evictions, x_evictions, x_evictions + u_evictions));
     end
   endtask
 
@@ -2316,8 +2722,8 @@ module ldq_top_tb;
     n_st    = 32'h1357_0003;
     n_snp   = 32'h1357_0004;
     n_vio   = 32'h1357_0005;
-    n_evict = 0;
     n_flush = 32'h1357_0008;
+    model_set_counts(32'h1357_0006, 32'h1357_0007);
     rp_write(R_INSERTS, 32'hffff_fffe);
     make_pool(4, 8, 3);
     k_lines = 24;
@@ -2369,8 +2775,8 @@ module ldq_top_tb;
     n_st    = frozen[3];
     n_snp   = frozen[4];
     n_vio   = frozen[5];
-    n_evict = 0;
     n_flush = frozen[8];
+    model_set_counts(frozen[6], frozen[7]);
     start_auto(1000);
     stop_auto();
     check_counters("after counter_freeze");
