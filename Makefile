@@ -26,7 +26,7 @@ signoff-bank: bank-final bank-views
 signoff-top: top-final
 	signoff run signoff/ldq_top.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_top
 
-signoff-own: bank-clock-report top-clock-report xprop check-macros check-floorplan check-top-floorplan check-vt-bank check-vt-top flat-timing \
+signoff-own: bank-clock-report top-clock-report top-ir xprop check-macros check-floorplan check-top-floorplan check-vt-bank check-vt-top flat-timing \
 	signoff-scan
 
 .PHONY: signoff-scan
