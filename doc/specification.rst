@@ -636,6 +636,11 @@ In top route 4 the ``clk`` tree misses both limits and the ``rp_clk`` tree meets
 clock gates are ``ICGx1`` cells far from the root of their subtree, and its leaf buffers drive loads spread
 along the spine. The hold misses at FF on the register port's scan inputs follow from it (see Budgets).
 
+From top route 5 the flow builds every clock gate of the top as ``ICGx4_ASAP7_75t_R`` before the tree, the
+same function with four times the drive. On route 4's placement this cut the registers that the estimate
+puts more than 62.5 ps from the mean arrival from 486 to 80 of 1,792. The leaf nets still spread along
+the spine, so the slew at the clock pins is not yet improved.
+
 
 Scan
 ----
