@@ -215,7 +215,9 @@ or ``ldq_top``. The views are built from the final databases and are never commi
      - final layout. The top's GDS includes the banks' layout. The register file macros are empty cells,
        since the kit has no layout for them.
    * - LEF
-     - abstract with the outline, signal pins, supply pins and obstructions
+     - abstract with the outline, signal pins, supply pins and obstructions. Layers that the level uses are
+       obstructed whole, except the top's M7, which is obstructed only by the top's own M7 wires and
+       straps, so that the reserved tracks stay open.
    * - Liberty
      - timing model of the level at SS, TT and FF, from the extracted final database
    * - netlist
@@ -223,7 +225,10 @@ or ``ldq_top``. The views are built from the final databases and are never commi
    * - SPEF
      - extracted parasitics of the level's own wires
    * - SDC
-     - constraints of the ``func`` and ``shift`` modes, one file each
+     - constraints of the ``func`` and ``shift`` modes, one file each, read back alone with the delivered
+       netlist, SPEF and Liberty before delivery. Port budgets are plain numbers against the register
+       clock pin that sign-off took as the mean arrival at SS. At TT and FF sign-off picks its own pin, so
+       the budgets there are referred to a pin near the mean, not exactly to sign-off's.
    * - pin order
      - each pin's edge, layer and position
    * - MANIFEST
@@ -247,8 +252,8 @@ view reruns the top from synthesis.
    * - ``make top-final``
      - the top's final database, GDS, netlist, SPEF and SDC, through every stage of the top from synthesis,
        on the bank's views
-   * - ``make signoff``
-     - both levels from a clean checkout, then sign-off and the project's own checks
+   * - ``make -k signoff``
+     - both levels from a clean checkout, then sign-off, the project's own checks and ``make handoff``
 
 The top's detailed route takes about 1 h 30 min on 12 threads (top route 4), and the bank's about 70
 minutes (bank route 4). The register map is given in Register map and the port behaviour in Interface.
