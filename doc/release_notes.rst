@@ -82,7 +82,8 @@ Contents
    * - project checks
      - floorplan and scan targets, macros, SLVT share, clock report and flat timing. The bank's floorplan,
        macro and SLVT checks and the top's SLVT check fail on their planted faults in sign-off (bank
-       route 4, top route 4). The top's floorplan fault could not run (see Pending items).
+       route 4, top route 4), and so does the top's floorplan check, rebuilt from its floorplan in
+       sign-off's copy.
 
 
 Pending items
@@ -111,27 +112,27 @@ These are the rows of the pending list for 1.0. The benches have no pending list
      - 116 ps at SS against 62.5 ps, 301 of 1,255 port registers over, from the same tree, whose gated
        branches arrive up to 116 ps after the mean (top route 4).
    * - ``ldq_top:ir:drop/*``
-     - listed as a fault of the analysis. 3.10% on VDD and 2.83% on VSS at one point in the worst banks,
-       because the analysis draws each bank's 52.5 mW (75 mA) at the single node that it reports for the
-       bank and spreads it through the bank's M5 pin straps. With those pins ideal, the same analysis reads
-       1.11% and 1.19%, an estimate. The bank's own analysis covers its straps (top route 4).
+     - listed as a fault of the analysis. 3.10% on VDD and 2.83% on VSS at the node that it reports for the
+       worst banks, because it ties each bank's 52.5 mW (75 mA) to the middle of each of the bank's M5 pin
+       straps, where the bank's current enters them along their length. The project's own check
+       (``make top-ir``) draws the same power over the bank's pins taken as ideal and reads 1.07% and 1.14%
+       at the bank pins, within the top's 1.5% share (top route 4).
    * - ``top-clock-report``
      - 421 clock tree pins over 60 ps at TT (worst 195.7 ps at a leaf buffer input of the spine registers'
        tree), in the project's clock report (top route 4).
-   * - ``ldq_top:faults:*``
-     - the planted fault ``top_south_row_unmirrored`` fails in sign-off's copy before it is planted. The
-       stage stamps key on resolved paths, so the copy reruns the top's synthesis, and the copy lacks the
-       platform's Liberty files over 1 MB. It was not run outside sign-off.
 
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- The top's ``clk`` tree is the main open item, and the hold misses at FF follow from it. A trial step that
-  resizes and splits the tree after it is built cut the project's estimate from 464 to 13 pins over the
-  slew limit at TT, but it is not in the flow and has not been routed (top route 4).
-- The top's drop budget by layer was set before the banks' current was counted, and only an estimate
-  with the banks' pins ideal meets the top's share.
+- The top's ``clk`` tree is the main open item, and the hold misses at FF follow from it. After 1.0 the
+  flow builds the top's clock gates as ``ICGx4`` and holds signal nets to 24 loads after the tree. On
+  route 4's placement that cut the registers estimated more than 62.5 ps from the mean arrival from 486
+  to 80 of 1,792, without changing the slew at the clock pins (top route 5). A repair of the built tree
+  through the database did not converge and is not in the flow.
+- The top's drop budget by layer was set before the banks' current was counted. The project's own IR
+  check judges the bank pins only; at the top's own cells it uses default activity and reads 1.86% and
+  2.05%, where sign-off, with the workload's activity, reads 1.11% and 0.88%.
 - Flat timing of the top with the current bank reads -17.0 ps of setup at SS on three insert paths into
   ``u_bank7``, where sign-off through the bank's views reads +2.7 ps. It also shows one path from a bank to
   the top's reject register 2.5 ps short of hold at FF (top route 4).
@@ -147,6 +148,12 @@ Known weaknesses
   and in mid-traffic is covered by the RTL benches only.
 - The scan shift simulation's pattern comparison has been seen failing only through the chain trace, not
   through a simulated mismatch.
-- In random traffic the top bench checks that each violation is the oldest that its scoreboard can rule on,
-  and checks MERGES and EVICTIONS only loosely. Exact results under contention are checked in directed runs.
-- The top's stage stamps key on resolved paths, so any copy of the project reruns the whole top flow.
+- In random traffic the top bench checks that each violation is the oldest that its scoreboard can rule on.
+  MERGES and EVICTIONS are compared exactly only where no event is left open to the pins' timing, which
+  in practice is the reset runs. Elsewhere they are held to a balance that is sound but wide (for example
+  -454 to +243 merges in the random run), because the pins cannot show when a load reached its bank.
+- The hand-off SDC refers its port budgets to the register clock pin that sign-off took as the mean
+  arrival at SS. At TT and FF sign-off picks its own pin, and the offset between them has not been
+  measured.
+- Each bank counts at the top with the power of the bank bench's ``basic`` run, not with the activity of
+  the top's workload (power record of both levels).
