@@ -15,10 +15,13 @@ ci:
 	bash scripts/ci.sh
 
 # Every level from a clean checkout as far as its flow goes, then sign-off, the project's own checks
-# and the hand-off views. Run it as `make -k signoff`, so that a failing own check still leaves every
+# and the hand-off views. The top takes the bank's routed views only if they exist when make starts, so
+# the bank's views come first in a make of their own. After them, a failing check still leaves every
 # other result and the views to read.
 .PHONY: signoff signoff-bank signoff-top signoff-own
-signoff: signoff-bank signoff-top signoff-own handoff
+signoff:
+	$(MAKE) bank-views
+	$(MAKE) -k signoff-bank signoff-top signoff-own handoff
 
 signoff-bank: bank-final bank-views
 	signoff run signoff/ldq_bank.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_bank

@@ -252,7 +252,7 @@ view reruns the top from synthesis.
    * - ``make top-final``
      - the top's final database, GDS, netlist, SPEF and SDC, through every stage of the top from synthesis,
        on the bank's views
-   * - ``make -k signoff``
+   * - ``make signoff``
      - both levels from a clean checkout, then sign-off, the project's own checks and ``make handoff``
 
 The top's detailed route takes about 1 h 30 min on 12 threads (top route 4), and the bank's about 70

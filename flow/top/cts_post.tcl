@@ -16,10 +16,6 @@ ldq_clock_tree::spread clk 62.5
 # in every 100 um, the spacing at which BUFx12f is within 5% of its best delay on M4 at SS.
 set_wire_rc -signal -resistance 0.0323 -capacitance 0.227
 estimate_parasitics -placement
-# Nets of about 50 loads along the spine read 0.48 ns of slew at SS after extraction of top route 4,
-# where this estimate had kept them under 0.26 ns, so no net keeps more than 24 loads. The limit is
-# written into the stage's SDC and holds at global route too.
-set_max_fanout 24 [current_design]
 repair_design -max_wire_length 100 -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 
 repair_timing_helper

@@ -128,7 +128,7 @@ calls it.
 | `make flat-timing` | flat timing of the top with the eight banks linked in, at SS and FF |
 | `make top-ir`, `top-ir-planted` | the project's own static IR check of the top at the bank pins, and the same check at four times the bank power, which must fail |
 | `make handoff` | the hand-off views of both levels from the final databases, under `build/handoff/` with a MANIFEST |
-| `make -k signoff` | every stage that exists at both levels, `signoff run` at both levels, the project's own checks, then `make handoff` |
+| `make signoff` | every stage that exists at both levels, `signoff run` at both levels, the project's own checks, then `make handoff` |
 
 `make top-global-route` stops at global route, where each change of the top is judged, and `make top-route`
 runs the detailed router on 12 threads (1 h 30 min for top route 4). A top built in another work area,
