@@ -111,30 +111,4 @@ namespace eval ldq_clock_tree {
     }
     return $tree
   }
-
-  # Registers' arrivals against their mean, as the port skew limit reads them (macros and hardened
-  # blocks left out)
-  proc spread {root_net window} {
-    set values {}
-    foreach item [pins $root_net] {
-      lassign $item pin kind
-      if {$kind eq "register" && ![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
-        lappend values [number [get_property $pin arrival_max_rise]]
-      }
-    }
-    if {![llength $values]} {
-      error "clock_tree: no registers under $root_net"
-    }
-    set values [lsort -real $values]
-    set count [llength $values]
-    set mean [expr {[tcl::mathop::+ {*}$values] / $count}]
-    set outside 0
-    foreach value $values {
-      if {abs($value - $mean) > $window} {
-        incr outside
-      }
-    }
-    utl::info FLW 973 [format "clock_tree: %s %d registers, mean %.1f, 5%% %.1f, 95%% %.1f, %d more than %.1f ps from the mean" \
-      $root_net $count $mean [lindex $values [expr {$count / 20}]] [lindex $values [expr {$count * 19 / 20}]] $outside $window]
-  }
 }

@@ -9,7 +9,6 @@ ldq_clock_tree::summary clk
 ldq_clock_tree::summary rp_clk
 source $::env(LDQ_ROOT)/flow/top/bank_clocks.tcl
 ldq_bank_clocks::report clk $::env(BANK_LIB_SLOW)
-ldq_clock_tree::spread clk 62.5
 
 # Long nets
 # Signal wires are estimated at the capacitance that extraction gave (0.227 fF/um), and repeaters go
