@@ -9,13 +9,17 @@ and a register port with mode bits and event counters. Each bank keeps its load 
 
 ![ldq_top after routing](runs/ldq_top_final.png)
 
-The design is **not signed off** as a whole. `ldq_bank` is: its sign-off run on the bank of commit
-a49b6ef ends in SIGNOFF PASS with the current limits (runs/bank_route_4). The top, built on that bank
-through a detailed route that converged without violations, passes setup, routing, lvs, drc, levels and the
-function checks, and fails on hold at FF, slew, the clock tree's slew and port skew, and IR drop as the
-sign-off analysis draws each bank's current; each miss is listed in `signoff/pending` (runs/top_route_4).
-Bank figures come from bank_route_4, top figures from top_route_4 (flow of commit df1bfaa, final stage of add97c1),
-and bench figures from sign-off's bench at commit a49b6ef.
+**Release 1.0 is commit 328e1f8, and the design is not signed off as a whole.** `ldq_bank` is: its
+sign-off run ends in SIGNOFF PASS (30 checks). The top, built on that bank through a detailed route that
+converges without violations, passes setup, routing, lvs, drc, levels, its planted faults and every
+function check, and fails on hold at FF, slew, the clock tree's slew and port skew, and IR drop as the
+sign-off analysis draws each bank's current; each miss is listed in `signoff/pending`. The release's
+`make signoff` run and its results line by line are in runs/release_1_0; its figures equal those of
+bank_route_4 and top_route_4, which it rebuilt exactly. Bench figures come from sign-off's bench in that run.
+
+After the release, main carries records and documents only, and the top's next tree (clock gates at
+ICGx4, nets held to 24 loads) was judged at global route and routed once on its own (runs/top_route_5);
+it is not in the flow of main.
 
 **RTL freeze: commit 8cecca1.** Both levels' RTL has not changed since then. From here an RTL change
 needs a reason from a report, a review finding or a failing test, and `make ci` runs sign-off's
@@ -25,7 +29,7 @@ coverage check at both levels.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks passed with the frozen outline's goal | bank_route_4 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the frozen outline's goal | release_1_0 |
 | Bank setup at SS, 0.63 V, 100 C with OCV | slack >= 0 | +46.2 ps | bank_route_4 |
 | Bank hold at SS and FF | slack >= 0 | +5.3 ps | bank_route_4 |
 | Bank cells | 20,000 planned, 40,000 ceiling | 20,570 synthesised, 21,344 placed with taps and buffers | bank_route_4 |
@@ -43,7 +47,7 @@ coverage check at both levels.
 | Top SLVT share | at most 25% of cells | 17.6% on the final database | top_route_4 |
 | Top DRC, LVS, routing | clean | 0 router violations after 11 iterations; signoff routing, lvs and drc pass (drc on 140 of 700 windows that the deck draws) | top_route_4 |
 | Top clock tree | 60 ps slew at every tree pin | 421 pins over at TT, worst 195.7 ps; sign-off: 342 pins, 116 ps port skew | top_route_4 |
-| Top static IR drop | 1.5% (its share of 2%) | sign-off 3.10% VDD, 2.83% VSS with each bank drawn at one node; 1.11% and 1.19% with the banks' M5 pins ideal | top_route_4 |
+| Top static IR drop | 1.5% (its share of 2%) | sign-off 3.10% VDD, 2.83% VSS at the banks, which it draws at the middle of their pin straps (pending, 'tool:'); own check `make top-ir` 1.07% and 1.14% at the bank pins; sign-off at the top's cells 1.11% and 0.88% | top_route_4 |
 | Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation on the final databases passes | top_route_4 |
 | Channels between banks | at most 10 um | 8.64 um | top_place_1 |
 | Spine | at least 20 um | 24.3 um, set by routing; die 495.936 x 138.78 um | top_place_2 |
@@ -62,13 +66,18 @@ coverage check at both levels.
 - The top's clock tree is the main open item. Its clock gates are ICGx1 with 68 to 85 um of wire to
   their subtree's root, and leaf buffers drive loads spread along the spine, so 421 tree pins are over
   60 ps at TT and port registers are up to 116 ps from the mean. The hold misses at FF follow from it.
-  A resizing and splitting step after the tree cut the estimate to 13 pins over, but is not yet in the flow.
-- The IR row is open as a fault of the sign-off analysis ('tool:' in `signoff/pending`): it draws each
-  bank's 75 mA at one node. In its place the project reran the same script with the banks' M5 pin
-  straps at no resistance, which reads 1.11% and 1.19%; that is an estimate, not a sign-off figure.
-  The specification's drop budget by layer was set before the banks' current was counted.
+  Gates built at ICGx4 cut the registers estimated outside the port skew window from 486 to 80 of 1,792
+  at global route, but leave the leaf slews as they are (runs/top_route_5). A repair of the built tree
+  through the database did not converge: nets made that way take the clock wire model only when the
+  constraints are read again, and each slew repair moved the arrivals that the balance had just set.
+- The IR row is open as a fault of the sign-off analysis ('tool:' in `signoff/pending`): it ties each
+  bank's 75 mA to the middle of the bank's M5 pin straps, where the bank's current enters them along
+  their length. The project's own check, `make top-ir`, stands in for it at the bank pins and reads 1.07%
+  and 1.14%. It uses default activity, so at the top's own cells it reads 1.86% and 2.05% and does not
+  judge them there; sign-off, with the workload's activity, reads 1.11% and 0.88% at those cells. The
+  specification's drop budget by layer was set before the banks' current was counted.
 - 149 pins are over the slew limit on nets of about 50 loads with a single repeater, which the flow's
-  estimate kept under 80% of the limit.
+  estimate kept under 80% of the limit. A limit of 24 loads a net after the tree is in route 5's trial.
 - Each bank's own multiplexers were held beside their banks in one trial and made the wiring worse
   (runs/top_route_4), so the placer keeps them between the ports and the banks.
 - Flat timing of top route 4 with the current bank reads setup -17.0 ps at SS on three insert paths
@@ -81,9 +90,10 @@ coverage check at both levels.
   trace, not through a simulated mismatch.
 - The four-state reset simulation covers both resets together from time 0 with one seed. Resets alone
   and in mid-traffic are covered by the RTL bench, not in four-state simulation.
-- In random traffic the top bench checks that each violation is the oldest that the scoreboard can
-  rule on, and MERGES and EVICTIONS only loosely; exact results under contention are checked in
-  directed runs only.
+- In random traffic the top bench checks that each violation is the oldest that its scoreboard can rule
+  on. MERGES and EVICTIONS are compared exactly only where no event is left open to the pins' timing
+  (the reset runs); elsewhere they are held to a balance that is sound but wide (-454 to +243 merges in
+  the random run), because the pins cannot show when a load reached its bank.
 
 ## Layout of the repository
 
@@ -95,7 +105,8 @@ coverage check at both levels.
 | `doc/` | specification, interface, register map, design review, model checking and integration notes |
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
 | `flow/` | run-time platform copy, ORFS settings and hooks of both levels |
-| `scripts/` | the project's own checks of the floorplan, macros and scan targets, and the landing checks |
+| `scripts/` | the project's own checks of the floorplan, macros, scan targets and IR drop, the hand-off generators (`scripts/handoff/`) and the landing checks |
+| `tests/cases/` | the project's own test inputs: planted-fault patches and the four-state reset bench |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | design files of both levels for sign-off |
 | `runs/` | table of runs, a record of each deciding run, and layout pictures |
