@@ -106,4 +106,70 @@ Against route 4 at the same stage, the spread of the registers' clock fell from 
 outside the port skew window, with 247 fewer hold buffers, and the clock pins' slew is unchanged: the
 leaf nets still spread along the spine.
 
-Not checked here: the detailed route and sign-off of this tree, which follow below once run.
+Detailed route and sign-off
+---------------------------
+
+That global route went through the detailed route (12 threads, beside the release run at a lower
+priority) and the final stage in ``build/top``. The router converged without violations in 17
+iterations and 1 h 58 min (route 4: 11 iterations, 1 h 30 min alone). Sign-off ran on it without drc and
+without the function checks (``--only`` with its own ``--out``):
+
+.. list-table:: Sign-off, route 4 against route 5
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Route 4
+     - Route 5
+   * - signal slew at SS (limit 0.32 ns)
+     - 149 pins over, worst 0.48 ns
+     - none over (electrical passes)
+   * - clock port skew, SS (limit 62.5 ps)
+     - 116.4 ps, 301 of 1,255 over
+     - 86.3 ps, 53 of 1,255 over
+   * - clock port skew, TT and FF
+     - 108.6 ps (102 over), 101.8 ps (25 over)
+     - 77.6 ps (4 over), 70.9 ps (3 over)
+   * - clock pin slew at TT (limit 60 ps)
+     - 143.7 ps, 342 of 1,868 over
+     - 119.0 ps, 318 of 1,868 over
+   * - setup at SS
+     - +2.7 ps
+     - -33.3 ps, 6 of 5,059 endpoints, from ``st1_valid`` to ``u_regport.increment_q[15]``
+   * - hold at FF
+     - -22.0 ps, 74 endpoints
+     - -40.5 ps, 80 endpoints, scan-in pins of the register port's counters
+   * - hold at TT
+     - -7.1 ps, 3 endpoints
+     - -23.4 ps, 28 endpoints
+   * - equiv, lvs, routing, grid, sdc, gatesim
+     - pass
+     - pass (the ICGx4 gates are proved equal to the RTL's ICGx1)
+   * - IR drop (sign-off's analysis)
+     - 3.10% and 2.83%
+     - 3.10% and 2.83%
+   * - wire length
+     - 422,916 um
+     - 428,450 um
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 109 s
+   FAIL  electrical   13 of 14 items passed: nothing fails under the pending row ldq_top:electrical:slew/*
+   fail setup/func/SS: -0.033344 ns, st1_valid to u_regport.increment_q[15]$_SDFF_PN0_/D; 6 of 5059 endpoints miss
+   fail hold/func/FF: -0.040506 ns, u_regport.g_counter[1].count[11]$_SDFF_PN0_/QN to
+        u_regport.g_counter[6].count[24]$_SDFF_PN0_/SI; 80 of 5099 endpoints miss
+   fail port_skew/func/SS/clk: 0.086307 ns (at most 0.0625), u_router.u_snoop_queue.in_ready$_SDFF_PN0_/CLK
+        at 0.5998, mean 0.5135; 53 of 1255 port registers over
+   fail slew/func/TT: 119.01 ps (at most 60), u_regport.read_data[17]$_SDFFE_PN0P_/CLK; 318 of 1868 pins over
+
+The fanout limit cleared the signal slew, and the gates cut the port skew outliers to a sixth, but the
+tree still misses both clock limits, and the register port's counters lose hold between gated groups that
+now sit further apart (``count[11]`` of counter 1 feeding the scan input of counter 6). Setup at SS now
+misses on six paths from the store check inputs into the counters' increment register, where the mean
+clock arrival that the port budgets count from has moved. Route 5 is therefore not the release's top: the
+release keeps route 4's tree stage, and both changes return with the counters' scan order and hold
+margin looked at together.
+
+Not run on route 5: drc, the function checks (bench, coverage, mutants), faults and the project's own
+checks other than the clock report.

@@ -17,9 +17,9 @@ sign-off analysis draws each bank's current; each miss is listed in `signoff/pen
 `make signoff` run and its results line by line are in runs/release_1_0; its figures equal those of
 bank_route_4 and top_route_4, which it rebuilt exactly. Bench figures come from sign-off's bench in that run.
 
-After the release, main carries records and documents only, and the top's next tree (clock gates at
-ICGx4, nets held to 24 loads) was judged at global route and routed once on its own (runs/top_route_5);
-it is not in the flow of main.
+After the release, main carries records and documents only. The top's next tree stage (clock gates at
+ICGx4, nets held to 24 loads) was routed and signed off once on its own as route 5 (runs/top_route_5),
+and is not in the flow of main.
 
 **RTL freeze: commit 8cecca1.** Both levels' RTL has not changed since then. From here an RTL change
 needs a reason from a report, a review finding or a failing test, and `make ci` runs sign-off's
@@ -66,8 +66,10 @@ coverage check at both levels.
 - The top's clock tree is the main open item. Its clock gates are ICGx1 with 68 to 85 um of wire to
   their subtree's root, and leaf buffers drive loads spread along the spine, so 421 tree pins are over
   60 ps at TT and port registers are up to 116 ps from the mean. The hold misses at FF follow from it.
-  Gates built at ICGx4 cut the registers estimated outside the port skew window from 486 to 80 of 1,792
-  at global route, but leave the leaf slews as they are (runs/top_route_5). A repair of the built tree
+  Gates built at ICGx4 cut the port registers outside the port skew window at sign-off from 301 to 53
+  (86.3 ps at SS) and the clock pins over the slew limit from 342 to 318 in route 5, but that route lost
+  setup (-33.3 ps at SS) and more hold (-40.5 ps at FF), so it is not the release's top
+  (runs/top_route_5). A repair of the built tree
   through the database did not converge: nets made that way take the clock wire model only when the
   constraints are read again, and each slew repair moved the arrivals that the balance had just set.
 - The IR row is open as a fault of the sign-off analysis ('tool:' in `signoff/pending`): it ties each
@@ -77,7 +79,8 @@ coverage check at both levels.
   judge them there; sign-off, with the workload's activity, reads 1.11% and 0.88% at those cells. The
   specification's drop budget by layer was set before the banks' current was counted.
 - 149 pins are over the slew limit on nets of about 50 loads with a single repeater, which the flow's
-  estimate kept under 80% of the limit. A limit of 24 loads a net after the tree is in route 5's trial.
+  estimate kept under 80% of the limit. A limit of 24 loads a net after the tree cleared them all in
+  route 5 (runs/top_route_5).
 - Each bank's own multiplexers were held beside their banks in one trial and made the wiring worse
   (runs/top_route_4), so the placer keeps them between the ports and the banks.
 - Flat timing of top route 4 with the current bank reads setup -17.0 ps at SS on three insert paths
