@@ -4,7 +4,7 @@ Release notes
 Release 1.0
 -----------
 
-Release commit: (set at release)
+Release commit: 328e1f8. Its ``make signoff`` run is recorded as release 1.0 in the run records.
 
 Release 1.0 is the address-indexed load queue at full size, ``ldq_top`` with its eight ``ldq_bank``
 partitions, on the RTL frozen at commit 8cecca1. The bank is signed off. The top is built on the signed-off
@@ -20,13 +20,13 @@ it from sign-off is listed below with its figure and cause.
      - State
    * - ``ldq_bank``
      - SIGNOFF PASS
-     - 29 checks pass, the frozen outline's goal included, and the rest do not apply (bank route 4, bank
-       flow of commit a49b6ef)
+     - 30 checks pass, the frozen outline's goal included, and the rest do not apply (bank route 4, rebuilt
+       exactly by the release run)
    * - ``ldq_top``
-     - FAIL
-     - setup, routing, lvs, drc, levels, grid, equivalence and every function check pass. Hold, slew, the
-       clock tree, IR drop and one planted fault are open (top route 4, flow of commit df1bfaa, final stage
-       of commit add97c1).
+     - SIGNOFF OPEN
+     - 27 checks pass, among them setup, routing, lvs, drc, levels, equivalence, the planted faults and every
+       function check. Hold, slew, the clock tree and IR drop are open, each in the pending list (top
+       route 4, rebuilt exactly by the release run).
 
 Contents
 ~~~~~~~~

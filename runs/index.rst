@@ -169,3 +169,33 @@ cause of each change.
      - 0 (router), 0 (deck)
      - 68,826 die, 3,090 cells
      - top_route_4
+   * - top route 5, clock gates at ICGx4 and nets of at most 24 loads (not in the release)
+     - 30925cd
+     - GDS, sign-off without drc
+     - -33.3
+     - -56.7
+     - -40.5 (FF)
+     - 0
+     - 0 (router)
+     - 68,826 die, 3,076 cells
+     - top_route_5
+   * - release 1.0, make signoff of both levels
+     - 328e1f8
+     - GDS, sign-off, hand-off views
+     - +2.7
+     - 0
+     - -22.0 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 68,826 die, 3,090 cells
+     - release_1_0
+   * - power of both levels from sign-off's workloads
+     - 
+     - sign-off power
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - power_1
