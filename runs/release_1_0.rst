@@ -99,7 +99,9 @@ Release bars
 .. code-block:: text
 
    ldq_bank: SIGNOFF PASS ldq_bank: 30 passed; not applicable: frozen, antenna, rebuilt, levels
-   ldq_top:  RELEASE_TOP_RESULT
+   ldq_top:  SIGNOFF FAIL ldq_top (not signed off): 27 passed; failed: ir, slack, clocks, electrical; not applicable: frozen, antenna, rebuilt
+
+With ``--release`` nothing may be open, so the top fails on exactly the items that its pending list holds.
 
 Not run in this record: the function checks of route 5 and any drc beyond the deck's sampled windows
 (140 of 700 at the top, 36 of 72 in the bank).
