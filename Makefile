@@ -30,9 +30,13 @@ signoff-top: top-final
 	signoff run signoff/ldq_top.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_top
 
 signoff-own: bank-clock-report top-clock-report top-ir xprop check-macros check-floorplan check-top-floorplan check-vt-bank check-vt-top flat-timing \
-	signoff-scan
+	top-ir-planted signoff-scan signoff-scan-planted
 
-.PHONY: signoff-scan
+.PHONY: signoff-scan signoff-scan-planted
 signoff-scan: bank-final top-final
 	$(MAKE) scan-sim-bank SCAN_BANK_DB=$(BUILD)/bank/final.odb
 	$(MAKE) scan-sim-top SCAN_BANK_DB=$(BUILD)/bank/final.odb SCAN_TOP_DB=$(BUILD)/top/final.odb
+
+signoff-scan-planted: bank-final top-final
+	$(MAKE) scan-sim-bank-planted SCAN_BANK_DB=$(BUILD)/bank/final.odb
+	$(MAKE) scan-sim-top-planted SCAN_BANK_DB=$(BUILD)/bank/final.odb SCAN_TOP_DB=$(BUILD)/top/final.odb

@@ -482,6 +482,63 @@ def source_port(level, net):
     return None
 
 
+# Planted faults
+
+def plant_inverter(netlist, level, chains_of, chains, used, work):
+    """Copy of the netlist with an inverter ahead of SI of one flop, which only the simulator reads."""
+    own = {}
+    for key, index in used.items():
+        if isinstance(key, str):
+            own.setdefault(index, []).append(key)
+    if not own:
+        fail("plant: no scan flop of this level is on a chain")
+    index = min(own)
+    flop = own[index][len(own[index]) // 2]
+    master = level.master_of[flop]
+    if "INVx1_ASAP7_75t_R" not in level.cells:
+        fail("plant: no model for INVx1_ASAP7_75t_R")
+    text = netlist.read_text()
+    if "planted_scan" in text:
+        fail(f"plant: {netlist} already names a planted_scan object")
+
+    header = re.compile(rf"\b{re.escape(master)}\s+\\?{re.escape(flop)}\s*\(")
+    headers = list(header.finditer(text))
+    if len(headers) != 1:
+        fail(f"plant: {len(headers)} statements for {flop} in {netlist}")
+    start = headers[0].start()
+    end = text.index(";", headers[0].end())
+    link = re.compile(r"\.SI\(\s*(\\\S+\s|[A-Za-z_][\w$]*(?:\[\d+\])?)\s*\)")
+    links = list(link.finditer(text, headers[0].end(), end))
+    if len(links) != 1:
+        fail(f"plant: cannot read the SI connection of {flop} in {netlist}")
+    source = links[0].group(1)
+    planted = work / f"{netlist.stem}_planted.v"
+    planted.write_text(text[:start]
+                       + "wire planted_scan_link;\n"
+                       + f" INVx1_ASAP7_75t_R planted_scan_inverter (.A({source}),\n    .Y(planted_scan_link));\n "
+                       + text[start:links[0].start()] + ".SI(planted_scan_link)" + text[links[0].end():])
+
+    # Trace the copy too, so that a plant that misses its link or breaks the chain is an error here.
+    copy = read_modules(planted)
+    if len(copy) != 1:
+        fail(f"plant: {planted} holds {len(copy)} modules")
+    planted_chains, _ = trace_chains(Level(next(iter(copy.values())), level.cells), chains_of)
+    for other, chain in chains.items():
+        turned = planted_chains[other]["inversions"] != chain["inversions"]
+        if planted_chains[other]["length"] != chain["length"] or turned != (other == index):
+            fail(f"plant: chain {other} of {planted} traces other than planned")
+    print(f"SCAN PLANT chain {index}: inverter ahead of SI of {flop} in {planted}")
+    return planted
+
+
+def plant_flip(chains):
+    index = min(chains)
+    stream = chains[index]["stream"]
+    position = len(stream) // 2
+    chains[index]["stream"] = stream[:position] + str(1 - int(stream[position])) + stream[position + 1:]
+    print(f"SCAN PLANT chain {index}: bit {position} of the expected stream flipped after the shift")
+
+
 # Simulation
 
 def stream_for(length):
@@ -582,6 +639,9 @@ def main():
     parser.add_argument("--db", required=True, type=Path, help="stitched database of the level")
     parser.add_argument("--block-db", type=Path, help="stitched database of ldq_bank, for the top")
     parser.add_argument("--work", required=True, type=Path)
+    parser.add_argument("--plant", choices=("invert", "flip"),
+                        help="fault that must fail the check: an inverted scan link in the simulated netlist, "
+                             "or one flipped bit of the expected stream")
     arguments = parser.parse_args()
 
     try:
@@ -639,12 +699,18 @@ def main():
                 problems.append(f"chain {index} is clocked from {sorted(map(str, chain['clocks']))}")
             chain["stream"] = stream_for(chain["length"])
 
+        # Planted fault
+        if arguments.plant == "invert":
+            sources[0] = plant_inverter(netlist, level, chains_of, chains, used, work)
+
         # Shift
         clocks = sorted({clock for chain in chains.values() for clock in chain["clocks"] if clock})
         cycles = max(chain["length"] + len(chain["stream"]) for chain in chains.values())
         bench = work / "scan_tb.v"
         write_bench(bench, module, chains, cycles, clocks)
         outputs = simulate(work, module.name, sources, bench, len(chains), cycles)
+        if arguments.plant == "flip":
+            plant_flip(chains)
         failures = judge(chains, outputs)
 
         print(f"{'chain':>5} {'clock':>7} {'flops':>6} {'inverting':>9}  result")
