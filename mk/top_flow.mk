@@ -41,7 +41,7 @@ TOP_FLOORPLAN_INPUTS = $(TOP_SAVE)/synth.stamp flow/top/floorplan.tcl flow/top/p
 TOP_PLACE_INPUTS = $(TOP_SAVE)/floorplan.stamp flow/top/global_place_pre.tcl flow/top/global_place_post.tcl flow/top/strap_blockages.tcl flow/top/detail_place_post.tcl \
 	flow/common/scan_stitch.tcl flow/common/vt_check.tcl
 TOP_CTS_INPUTS = $(TOP_SAVE)/place.stamp flow/top/backend.mk flow/top/cts_pre.tcl flow/top/cts_post.tcl \
-	flow/top/bank_clocks.tcl flow/common/clock_tree.tcl flow/top/flow.sdc constraints/ldq_top_func.sdc \
+	flow/top/bank_clocks.tcl flow/top/clock_place.tcl flow/top/clock_leaves.tcl flow/top/clock_balance.tcl flow/common/clock_tree.tcl flow/top/flow.sdc constraints/ldq_top_func.sdc \
 	constraints/ldq_top_io.sdc
 TOP_GLOBAL_ROUTE_INPUTS = $(TOP_SAVE)/cts.stamp flow/top/global_route_pre.tcl
 TOP_ROUTE_INPUTS = $(TOP_SAVE)/global_route.stamp flow/top/backend.mk
