@@ -169,8 +169,8 @@ bank-abstract: bank-place
 	  openroad -exit -no_init -threads $(BANK_THREADS) flow/bank/abstract.tcl || exit 1; \
 	done
 
-# Clock tree of the routed bank at each corner. Signoff holds clock pin slew to 60 ps at the
-# typical corner, so only that corner can fail on slew.
+# Clock tree of the routed bank at each corner. Sign-off holds clock pin slew to 60 ps at the
+# typical corner, and the tree is built to meet that limit at the slow corner, so every corner is judged.
 BANK_CLOCK_SLEW_LIMIT ?= 60
 BANK_CLOCK := $(BANK_SAVE)/clock
 bank-clock-report: bank-final
@@ -179,7 +179,7 @@ bank-clock-report: bank-final
 	  PLATFORM_DIR=$(CURDIR)/$(PLATFORM_COPY) CLOCK_ODB=$(BANK_SAVE)/final.odb CLOCK_SPEF=$(BANK_SAVE)/final.spef \
 	  CLOCK_SDC=constraints/ldq_bank_func.sdc CLOCK_LIBS="$(call bank_libraries,$$corner)" CLOCK_CORNER=$$corner \
 	  CLOCK_REPORT=$(BANK_CLOCK)/$$corner.rpt CLOCK_SLEW_LIMIT=$(BANK_CLOCK_SLEW_LIMIT) \
-	  CLOCK_JUDGED=$$([ $$corner = typical ] && echo 1 || echo 0) \
+	  CLOCK_JUDGED=1 \
 	  openroad -exit -no_init -no_splash -threads $(BANK_THREADS) scripts/clock_report.tcl > $(BANK_CLOCK)/$$corner.log 2>&1; \
 	  status=$$?; grep -h "^clock_report" $(BANK_CLOCK)/$$corner.log | sort -u; \
 	  if [ $$status -ne 0 ] || ! grep -q "^clock_report: $$corner done" $(BANK_CLOCK)/$$corner.log; then \

@@ -8,7 +8,7 @@ TOP_CLOCK_SPEF ?= $(BUILD)/top/final.spef
 TOP_CLOCK_VIEWS ?= $(BUILD)/bank/views
 TOP_CLOCK_TREES = clk {buffer gate register block} rp_clk {buffer register}
 
-# Clock pin slew is held to 60 ps at the typical corner, as in the bank.
+# Clock pin slew is held to 60 ps at every corner, as in the bank.
 TOP_CLOCK_SLEW_LIMIT ?= 60
 
 # Kit libraries of one corner as ORFS lists them, then the bank's view of that corner
@@ -23,7 +23,7 @@ top-clock-report: top-final
 	  PLATFORM_DIR=$(CURDIR)/$(BUILD)/platform/asap7 CLOCK_ODB=$(TOP_CLOCK_ODB) CLOCK_SPEF=$(TOP_CLOCK_SPEF) \
 	  CLOCK_SDC=constraints/ldq_top_func.sdc CLOCK_LIBS="$(call top_clock_libraries,$${kit},$${corner})" \
 	  CLOCK_CORNER=$$corner CLOCK_TREES="$(TOP_CLOCK_TREES)" CLOCK_REPORT=$(TOP_CLOCK)/$$corner.rpt \
-	  CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_LIMIT) CLOCK_JUDGED=$$([ $$corner = typical ] && echo 1 || echo 0) \
+	  CLOCK_SLEW_LIMIT=$(TOP_CLOCK_SLEW_LIMIT) CLOCK_JUDGED=1 \
 	  openroad -exit -no_init -no_splash -threads $(TOP_CHECK_THREADS) scripts/clock_report.tcl \
 	    > $(TOP_CLOCK)/$$corner.log 2>&1; \
 	  status=$$?; grep -h "^clock_report" $(TOP_CLOCK)/$$corner.log; \

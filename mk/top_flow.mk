@@ -47,9 +47,11 @@ TOP_GLOBAL_ROUTE_INPUTS = $(TOP_SAVE)/cts.stamp flow/top/global_route_pre.tcl
 TOP_ROUTE_INPUTS = $(TOP_SAVE)/global_route.stamp flow/top/backend.mk
 # The detailed router runs alone on the machine and repeats itself exactly at a fixed thread count.
 TOP_ROUTE_THREADS := 12
-TOP_FINAL_INPUTS = $(TOP_SAVE)/route.stamp flow/top/fill_pre.tcl flow/top/final_report_pre.tcl $(TOP_BANK_GDS)
+TOP_ECO_INPUTS = $(TOP_SAVE)/route.stamp flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/eco_route.tcl \
+	flow/top/global_route_pre.tcl flow/common/clock_tree.tcl
+TOP_FINAL_INPUTS = $(TOP_SAVE)/eco.stamp flow/top/fill_pre.tcl flow/top/final_report_pre.tcl $(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-final top-place-timing top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-place-timing top-picture \
 	top-layout-picture check-top-floorplan
 
 # The bank views come from the bank flow's abstract. Once they exist, their content is part of the
@@ -136,13 +138,33 @@ top-route: top-global-route
 	  $(TOP_STAMP) write $(TOP_SAVE)/route.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS)" -- $(TOP_ROUTE_INPUTS); \
 	fi
 
+# ECO on the routed database from its extraction: clock buffers upsized or split where a clock pin
+# is over 57 ps at SS, then hold and setup repair with 5 ps of margin, legalisation of the changed
+# cells alone, and a detailed route from new guides.
+TOP_ECO_SETTINGS = TOP_ECO_CLOCK_SLEW=57 TOP_ECO_HOLD_MARGIN=5 TOP_ECO_SETUP_MARGIN=5 TOP_ECO_ROUTE=all
+top-eco: top-route
+	@if $(TOP_STAMP) check $(TOP_SAVE)/eco.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS)" -- $(TOP_ECO_INPUTS); then \
+	  echo "top-eco: inputs unchanged, $(TOP_SAVE)/eco.odb kept"; \
+	else \
+	  rm -f $(TOP_SAVE)/eco.stamp && \
+	  cp $(TOP_SAVE)/route.odb $(TOP_RESULTS)/5_2_route.odb && \
+	  cp $(TOP_SAVE)/route.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
+	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco && \
+	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
+	    RUN_LOG_NAME_STEM=5_4_eco_route && \
+	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_SAVE)/eco.odb && \
+	  $(TOP_STAMP) write $(TOP_SAVE)/eco.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS)" -- $(TOP_ECO_INPUTS); \
+	fi
+
 # Filler cells, final report with extraction, GDS and the final netlist
-top-final: top-route
+top-final: top-eco
 	@if $(TOP_STAMP) check $(TOP_SAVE)/final.stamp $(TOP_SETTINGS) -- $(TOP_FINAL_INPUTS); then \
 	  echo "top-final: inputs unchanged, $(TOP_SAVE)/final.odb kept"; \
 	else \
 	  rm -f $(TOP_SAVE)/final.stamp && \
-	  cp $(TOP_SAVE)/route.odb $(TOP_RESULTS)/5_2_route.odb && \
+	  cp $(TOP_SAVE)/eco.odb $(TOP_RESULTS)/5_2_route.odb && \
 	  cp $(TOP_SAVE)/route.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
 	  $(ORFS_TOP) PRE_FILLCELL_TCL=$(CURDIR)/flow/top/fill_pre.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
 	  $(ORFS_TOP) do-gds && \

@@ -1,0 +1,210 @@
+# ECO on the routed top from its own extraction: clock pin slew, hold and setup
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_route.odb 5_1_grt.sdc
+source $::env(LDQ_ROOT)/flow/common/clock_tree.tcl
+
+set block [ord::get_db_block]
+set clock_slew_target $::env(TOP_ECO_CLOCK_SLEW)
+set hold_margin $::env(TOP_ECO_HOLD_MARGIN)
+set setup_margin $::env(TOP_ECO_SETUP_MARGIN)
+
+# Parasitics from the routed database's own extraction, read for both corners
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_in.spef
+}
+
+proc eco_clock_pins_over {limit} {
+  set over {}
+  foreach clock {clk rp_clk} {
+    foreach item [ldq_clock_tree::pins $clock] {
+      lassign $item pin kind
+      if {[get_property $pin direction] eq "input" && [get_property $pin slew_max] > $limit} {
+        lappend over $pin
+      }
+    }
+  }
+  return $over
+}
+
+proc eco_report {tag} {
+  set over [eco_clock_pins_over $::env(TOP_ECO_CLOCK_SLEW)]
+  utl::info FLW 931 [format "eco %s: setup %.1f ps, hold %.1f ps, %d clock pins over %s ps" $tag \
+    [worst_slack -max] [worst_slack -min] \
+    [llength $over] $::env(TOP_ECO_CLOCK_SLEW)]
+}
+eco_report before
+
+# A route that meets every target goes on unchanged, without another detailed route.
+set guides $::env(RESULTS_DIR)/5_4_eco.guide
+if {![llength [eco_clock_pins_over $clock_slew_target]] && [worst_slack -min] >= 0 && [worst_slack -max] >= 0} {
+  utl::info FLW 935 "eco: nothing to repair"
+  close [open $guides w]
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
+  return
+}
+
+# Cells as routed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [llength [$net getITerms]]
+}
+
+# Clock pins over the target
+# Each driving tree buffer goes up in size while a pin of its net is over. A net still over at
+# the largest size is split: a copy of the driver takes the loads east of the median.
+set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set resized 0
+set split 0
+proc eco_worst_load_slew {net} {
+  set worst 0
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  return $worst
+}
+set drivers {}
+foreach pin [eco_clock_pins_over $clock_slew_target] {
+  set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] == 1} {
+    dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+  }
+}
+foreach name [dict keys $drivers] {
+  set cell [get_cells $name]
+  set db_inst [sta::sta_to_db_inst $cell]
+  if {[$db_inst isDoNotTouch] || [lsearch $sizes [get_property $cell ref_name]] < 0} {
+    continue
+  }
+  set net [get_nets -of_objects [get_pins $name/Y]]
+  while {[eco_worst_load_slew $net] > $clock_slew_target} {
+    set index [lsearch $sizes [get_property $cell ref_name]]
+    if {$index == [llength $sizes] - 1} {
+      break
+    }
+    replace_cell $cell [lindex $sizes [expr {$index + 1}]]
+    incr resized
+  }
+  if {[eco_worst_load_slew $net] <= $clock_slew_target} {
+    continue
+  }
+  set db_net [$block findNet [get_full_name $net]]
+  set loads {}
+  foreach term [$db_net getITerms] {
+    if {[$term isInputSignal]} {
+      lassign [$term getAvgXY] found x y
+      lappend loads [list $term $x $y]
+    }
+  }
+  set loads [lsort -integer -index 1 $loads]
+  set east [lrange $loads [expr {[llength $loads] / 2}] end]
+  set copy [odb::dbInst_create $block [$db_inst getMaster] ${name}_split]
+  set copy_net [odb::dbNet_create $block [$db_net getName]_split]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect [[$db_inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  set sum_x 0
+  set sum_y 0
+  foreach item $east {
+    lassign $item term x y
+    $term disconnect
+    $term connect $copy_net
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $copy setLocation [expr {$sum_x / [llength $east]}] [expr {$sum_y / [llength $east]}]
+  $copy setPlacementStatus PLACED
+  incr split
+}
+global_connect
+utl::info FLW 932 "eco: $resized clock buffer steps up, $split clock nets split"
+
+# Data paths
+repair_timing -hold -hold_margin $hold_margin -verbose
+repair_timing -setup -setup_margin $setup_margin -verbose
+
+# Placement of new and resized cells only
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {![$inst isFixed]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# Wires of every net on a new, resized or moved cell, and of every net whose pins changed
+set nets {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+    dict set nets $name $net
+  }
+}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} {
+      continue
+    }
+  }
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 933 "eco: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
+
+# Global route of the whole design. With TOP_ECO_ROUTE = changed, only the changed nets keep their
+# guides, so the detailed router routes them alone around every other wire. On top route 6 that
+# left about 500 violations against wires of nets without guides after three passes, so the
+# default is all: every signal wire is removed and the whole design is routed again from the guides.
+if {$::env(TOP_ECO_ROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+source $::env(FASTROUTE_TCL)
+source $::env(LDQ_ROOT)/flow/top/global_route_pre.tcl
+global_route -congestion_iterations 30
+write_guides $::env(RESULTS_DIR)/5_4_eco_all.guide
+set input [open $::env(RESULTS_DIR)/5_4_eco_all.guide]
+set output [open $guides w]
+set keep 0
+while {[gets $input line] >= 0} {
+  set word [string trim $line]
+  if {$word ne "" && $word ne "(" && $word ne ")" && [llength $word] == 1} {
+    set keep [expr {$::env(TOP_ECO_ROUTE) eq "all" || [dict exists $nets $word]}]
+  }
+  if {$keep} {
+    puts $output $line
+  }
+}
+close $input
+close $output
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb

@@ -1,0 +1,14 @@
+# Detailed route of the nets that the ECO changed
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_4_eco_placed.odb 5_1_grt.sdc
+set guides $::env(RESULTS_DIR)/5_4_eco.guide
+if {[file size $guides] > 0} {
+  read_guides $guides
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 934 "eco: $violations routing violations left"
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
