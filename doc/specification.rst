@@ -581,13 +581,30 @@ below the south row's centre channel. The channels have no rows, so each clock p
 ``BUFx12_ASAP7_75t_L`` in a short row beside the pin, which drives a second one on the spine's edge row
 below the channel (``clk`` and ``rp_clk`` both at x = 244.9 um and 245.1 um). They were added after top
 route 2, whose worst clock pin was the root buffer's input at the end of the long wire from the ``clk`` pin
-down the channel. From the spine buffer the flow's tree builder builds the tree of each clock with
-``BUFx4`` to ``BUFx12`` and balances every bank clock pin against the insertion delay in the bank's views.
+down the channel.
 
-The table holds the figures of the current top. They come from the project's clock report on the
-extracted final database, without OCV derates, and from sign-off's clock checks.
+From the spine buffer the flow's tree builder builds each tree with ``BUFx4`` to ``BUFx12``, and every
+clock gate is built as ``ICGx4_ASAP7_75t_R`` (the same function as the RTL's ``ICGx1`` with four times the
+drive). We keep the tree builder's topology but not its placement. For a subtree whose registers lie in a
+flat band, which every subtree of the spine is, the tree builder lays its branch points across the wrong
+axis, and legalisation then packs them at one end of the band (top route 6). The tree stage therefore:
 
-.. list-table:: Top clock tree (top route 4, ps)
+1. takes out the tree builder's delay buffers and dummy loads,
+2. hangs the eight bank clock pins on the spine's root net,
+3. moves every tree buffer to the centre of the clock pins that it serves, and gives each register to the
+   nearest leaf of its subtree,
+4. puts a repeater halfway to every clock load more than 45 um from its driver, and
+5. pads each group of registers (the free registers, each clock gate's registers, each bank with the
+   insertion delay in its views) with ``BUFx4`` steps up to the latest group.
+
+The banks' own tree makes them the latest group anywhere lower in the tree, so on the root net they set
+no padding for the rest. The ECO stage after the detailed route upsizes or splits the driver of any net
+with a clock pin over 57 ps at SS in the extracted layout.
+
+The table holds the figures of top route 6 before its ECO. They come from the project's clock report on
+the extracted final database, without OCV derates, and from sign-off's clock checks.
+
+.. list-table:: Top clock tree (top route 6 before the ECO, ps)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -596,50 +613,46 @@ extracted final database, without OCV derates, and from sign-off's clock checks.
      - TT
      - FF
    * - ``clk`` insertion delay to the top's 1,792 register clock pins, min, mean, max
-     - 472.6, 560.5, 687.4
-     - 340.8, 412.2, 531.6
-     - 267.0, 329.1, 441.8
+     - 497.7, 517.9, 576.3
+     - 368.2, 382.5, 429.7
+     - 292.8, 304.9, 344.8
    * - ``clk`` arrival at the eight bank clock pins, min, mean, max
-     - 312.7, 357.2, 382.8
-     - 236.5, 273.8, 287.0
-     - 193.8, 226.8, 238.6
+     - 306.6, 313.8, 323.7
+     - 227.7, 232.8, 239.7
+     - 180.7, 186.0, 191.8
    * - ``clk`` arrival inside the banks, min, max (estimate)
-     - 541.5, 611.6
-     - 402.1, 452.5
-     - 323.5, 368.3
-   * - ``clk`` skew over registers and bank insides
-     - 214.9
-     - 190.8
-     - 174.8
+     - 535.4, 552.5
+     - 393.2, 405.3
+     - 310.4, 321.5
+   * - ``clk`` skew over the registers
+     - 78.6
+     - 61.5
+     - 52.0
    * - ``clk`` port skew at sign-off (limit 62.5), port registers over of 1,255
-     - 116.4, 301
-     - 108.6, 102
-     - 101.8, 25
-   * - ``clk`` worst tree pin slew, pins over 60 ps of 2,834
-     - 233.8, 521
-     - 195.7, 421
-     - 195.9, 366
+     - 58.7, 0
+     - 47.3, 0
+     - 39.8, 0
+   * - ``clk`` worst tree pin slew, pins over 60 ps of 2,706
+     - 99.2, 11
+     - 84.5, 7
+     - 78.8, 3
    * - ``clk`` worst register pin slew at sign-off, pins over 60 ps of 1,868
      -
-     - 143.7, 342
+     - 26.0, 0
      -
    * - ``rp_clk`` insertion delay to 76 register clock pins, min, mean, max
-     - 165.0, 167.6, 170.2
-     - 122.2, 124.5, 126.9
-     - 97.7, 100.0, 102.3
-   * - ``rp_clk`` skew, worst tree pin slew (0 of 112 pins over 60 ps)
-     - 5.2, 49.1
-     - 4.7, 44.0
-     - 4.6, 41.8
+     - 150.9, 154.2, 155.9
+     - 110.2, 112.8, 114.2
+     - 87.1, 89.2, 90.7
+   * - ``rp_clk`` skew, worst tree pin slew (0 of 98 pins over 60 ps)
+     - 5.0, 41.6
+     - 4.0, 27.5
+     - 3.5, 22.8
 
-In top route 4 the ``clk`` tree misses both limits and the ``rp_clk`` tree meets both. The ``clk`` tree's
-clock gates are ``ICGx1`` cells far from the root of their subtree, and its leaf buffers drive loads spread
-along the spine. The hold misses at FF on the register port's scan inputs follow from it (see Budgets).
-
-From top route 5 the flow builds every clock gate of the top as ``ICGx4_ASAP7_75t_R`` before the tree, the
-same function with four times the drive. On route 4's placement this cut the registers that the estimate
-puts more than 62.5 ps from the mean arrival from 486 to 80 of 1,792. The leaf nets still spread along
-the spine, so the slew at the clock pins is not yet improved.
+Every tree pin over 60 ps is a leaf buffer input on the net of ``clkbuf_2_3__f_clk_spine_regs``, which
+drives ten leaf buffers of the free registers. The estimate after the tree read 57.7 ps there, because it
+takes the clock wires on M5, while the routed nets run largely on M2 to M4 with a via stack at each pin.
+The ECO stage upsizes that driver and splits its net.
 
 
 Scan

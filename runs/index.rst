@@ -189,6 +189,16 @@ cause of each change.
      - 0 (router), 0 (deck)
      - 68,826 die, 3,090 cells
      - release_1_0
+   * - top route 6, clock tree placed by its clock pins, before the ECO
+     - c3e2e71
+     - GDS, sign-off without the RTL checks
+     - +21.6
+     - 0
+     - -5.7 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 68,826 die, 3,009 cells
+     - top_route_6
    * - power of both levels from sign-off's workloads
      - 
      - sign-off power

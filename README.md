@@ -17,9 +17,16 @@ sign-off analysis draws each bank's current; each miss is listed in `signoff/pen
 `make signoff` run and its results line by line are in runs/release_1_0; its figures equal those of
 bank_route_4 and top_route_4, which it rebuilt exactly. Bench figures come from sign-off's bench in that run.
 
-After the release, main carries records and documents only. The top's next tree stage (clock gates at
-ICGx4, nets held to 24 loads) was routed and signed off once on its own as route 5 (runs/top_route_5),
-and is not in the flow of main.
+After the release, main builds the top's clock tree anew (top route 6, runs/top_route_6). The tree
+builder lays the branch points of every subtree along the spine across the wrong axis, so the tree stage
+keeps its topology and places it again by the clock pins that it serves, with repeaters on far loads and
+each group of registers padded to the latest. Route 6, before its ECO, passes sign-off's clock slew and
+port skew at every corner (26.0 ps at TT, 58.7 ps of port skew at SS), signal slew, setup (+21.6 ps at SS),
+drc, lvs, equivalence and the gate-level simulations, and misses hold at FF by 5.7 ps on eight scan inputs.
+The project's clock report, which judges every pin of the tree at every corner, finds 11 pins over 60 ps at
+SS on one branch net. A scripted ECO stage repairs both on the routed database; its detailed route had not
+finished when this was written, so route 6 after the ECO is not signed off. These figures come from commit
+c3e2e71 and the databases in runs/top_route_6.
 
 **RTL freeze: commit 8cecca1.** Both levels' RTL has not changed since then. From here an RTL change
 needs a reason from a report, a review finding or a failing test, and `make ci` runs sign-off's
@@ -40,15 +47,15 @@ coverage check at both levels.
 | Bank DRC, LVS, routing | clean | 0 router violations; signoff drc and lvs pass | bank_route_4 |
 | Bank clock tree | 60 ps slew at every tree pin | worst 41.4 ps at TT, 56.8 ps at SS | bank_route_4 |
 | Bank scan | four chains, at most 600 flops | 537, 537, 537, 535; shift simulation on the final database passes | bank_route_4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 passed; open (all pending): slack (hold), electrical (slew), clocks, ir | release_1_0 |
-| Top setup at SS with OCV | slack >= 0 | +2.7 ps | top_route_4 |
-| Top hold at SS and FF | slack >= 0 | -22.0 ps at FF (74 endpoints), -7.1 ps at TT, on scan-in pins | top_route_4 |
-| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 24,054 logic cells on the final database | top_route_4 |
-| Top SLVT share | at most 25% of cells | 17.6% on the final database | top_route_4 |
-| Top DRC, LVS, routing | clean | 0 router violations after 11 iterations; signoff routing, lvs and drc pass (drc on 140 of 700 windows that the deck draws) | top_route_4 |
-| Top clock tree | 60 ps slew at every tree pin | 421 pins over at TT, worst 195.7 ps; sign-off: 342 pins, 116 ps port skew | top_route_4 |
-| Top static IR drop | 1.5% (its share of 2%) | sign-off 3.10% VDD, 2.83% VSS at the banks, which it draws at the middle of their pin straps (pending, 'tool:'); own check `make top-ir` 1.07% and 1.14% at the bank pins; sign-off at the top's cells 1.11% and 0.88% | top_route_4 |
-| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation on the final databases passes | top_route_4 |
+| Top sign-off | SIGNOFF PASS | route 6 before the ECO, sign-off without its RTL, bench, coverage, mutant and planted-fault checks (unchanged since release 1.0, where they pass): open on hold at FF and IR drop (pending), every other check passes | top_route_6, release_1_0 |
+| Top setup at SS with OCV | slack >= 0 | +21.6 ps | top_route_6 |
+| Top hold at SS and FF | slack >= 0 | -5.7 ps at FF (8 endpoints, scan inputs), +0.6 ps at TT, +13.7 ps at SS, before the ECO | top_route_6 |
+| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,061 logic cells on the final database before the ECO | top_route_6 |
+| Top SLVT share | at most 25% of cells | 18.1% on the final database before the ECO | top_route_6 |
+| Top DRC, LVS, routing | clean | 0 router violations after 19 passes; signoff routing, lvs and drc pass | top_route_6 |
+| Top clock tree | 60 ps slew at every tree pin | sign-off: register clock pins 26.0 ps at TT, port skew 58.7, 47.3 and 39.8 ps at SS, TT and FF (limit 62.5); own report: 11, 7 and 3 tree pins over at SS, TT and FF on one branch net (worst 99.2 ps at SS), before the ECO | top_route_6 |
+| Top static IR drop | 1.5% (its share of 2%) | sign-off 3.10% VDD, 2.83% VSS at the banks, which it draws at the middle of their pin straps (pending, 'tool:'); own check `make top-ir` 1.07% and 1.14% at the bank pins (top route 4); sign-off at the top's cells 1.11% and 0.88% | top_route_6, top_route_4 |
+| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation through all 40 chains passes before the ECO | top_route_6 |
 | Channels between banks | at most 10 um | 8.64 um | top_place_1 |
 | Spine | at least 20 um | 24.3 um, set by routing; die 495.936 x 138.78 um | top_place_2 |
 | M7 reservation | a third of the tracks | 2,592 of 7,749 tracks (33.45%) blocked, evenly spread | check-top-floorplan |
@@ -63,34 +70,36 @@ coverage check at both levels.
 ## Open items and known weaknesses
 
 - The top's open sign-off items are listed in `signoff/pending` with their figures.
-- The top's clock tree is the main open item. Its clock gates are ICGx1 with 68 to 85 um of wire to
-  their subtree's root, and leaf buffers drive loads spread along the spine, so 421 tree pins are over
-  60 ps at TT and port registers are up to 116 ps from the mean. The hold misses at FF follow from it.
-  Gates built at ICGx4 cut the port registers outside the port skew window at sign-off from 301 to 53
-  (86.3 ps at SS) and the clock pins over the slew limit from 342 to 318 in route 5, but that route lost
-  setup (-33.3 ps at SS) and more hold (-40.5 ps at FF), so it is not the release's top
-  (runs/top_route_5). A repair of the built tree
-  through the database did not converge: nets made that way take the clock wire model only when the
-  constraints are read again, and each slew repair moved the arrivals that the balance had just set.
+- The top's clock tree met sign-off's clock checks in route 6 before the ECO. One branch net of the free
+  registers' tree (10 leaf buffers) still reads 99.2 ps at SS in the extracted layout, where the estimate
+  after the tree read 57.7 ps: clock wires are estimated on M5, and the routed ones run largely on M2 to
+  M4 with a via stack at each pin. The ECO stage upsizes and splits that net. Route 5 and the repair of the
+  built tree that did not converge are in runs/top_route_5.
+- The ECO stage routes the whole design again from new guides (1 h 15 min on 12 threads). Routing only
+  the changed nets left about 500 violations against wires of nets without guides (runs/top_route_6).
+- Hold at FF before the ECO misses by 5.7 ps on eight scan inputs of the merge unit, and hold at TT has
+  0.6 ps to spare. Port skew at SS is 58.7 ps against the 62.5 ps limit.
 - The IR row is open as a fault of the sign-off analysis ('tool:' in `signoff/pending`): it ties each
   bank's 75 mA to the middle of the bank's M5 pin straps, where the bank's current enters them along
   their length. The project's own check, `make top-ir`, stands in for it at the bank pins and reads 1.07%
   and 1.14%. It uses default activity, so at the top's own cells it reads 1.86% and 2.05% and does not
   judge them there; sign-off, with the workload's activity, reads 1.11% and 0.88% at those cells. The
   specification's drop budget by layer was set before the banks' current was counted.
-- 149 pins are over the slew limit on nets of about 50 loads with a single repeater, which the flow's
-  estimate kept under 80% of the limit. A limit of 24 loads a net after the tree cleared them all in
-  route 5 (runs/top_route_5).
+- Signal nets are held to 24 loads after the tree since route 5, which cleared the 149 pins over the slew
+  limit of route 4; sign-off's electrical check passes in route 6.
 - Each bank's own multiplexers were held beside their banks in one trial and made the wiring worse
   (runs/top_route_4), so the placer keeps them between the ports and the banks.
-- Flat timing of top route 4 with the current bank reads setup -17.0 ps at SS on three insert paths
-  into `u_bank7`, where sign-off through the bank's views reads +2.7 ps, and the same hold misses at FF.
+- Flat timing of top route 6 before the ECO reads setup -37.0 ps at SS on seven paths into the banks
+  (worst into `u_bank7`), where sign-off through the bank's views reads +21.6 ps: an `INVx1` drives the
+  long wire to the bank's pin, and the bank's first hold buffer sees that slow edge. The ECO repairs
+  setup through the views and does not reach these paths. At FF flat timing finds the same eight hold
+  misses as sign-off.
 - The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing
-  at the top may lose inside a bank. Flat timing with the current bank shows no hold miss inside a
-  bank (worst +3.0 ps at FF). One path from a bank to the top's reject register misses by 2.5 ps at FF,
-  and the rest of the 71 misses at FF are the top's scan-in pins.
-- The scan shift simulation's pattern comparison has only been seen failing through the chain
-  trace, not through a simulated mismatch.
+  at the top may lose inside a bank. Flat timing of route 6 shows no hold miss inside a bank.
+- The scan shift simulation's expected stream comes from the chains that it traces in the netlist it
+  simulates, so a link that is wrong in that netlist in the same way in both is not caught, and chain
+  count, lengths and order are not compared with the scan plan. A planted inverted link
+  (`make scan-sim-bank-planted`, `scan-sim-top-planted`) fails exactly its chain at both levels.
 - The four-state reset simulation covers both resets together from time 0 with one seed. Resets alone
   and in mid-traffic are covered by the RTL bench, not in four-state simulation.
 - In random traffic the top bench checks that each violation is the oldest that its scoreboard can rule
@@ -134,10 +143,10 @@ calls it.
 | `make tb` | both benches, every run |
 | `make model`, `make model-test` | the Murphi models (outside CI, a few minutes), the Python model's tests |
 | `make bank-synth`, `bank-floorplan`, `bank-place`, `bank-views` | the bank's stages, each saved in `build/bank/` |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-global-route`, `top-route`, `top-final` | the top's stages, each saved in `build/top/` |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final` | the top's stages, each saved in `build/top/` |
 | `make check-floorplan`, `check-top-floorplan`, `check-macros` | the project's floorplan, scan and macro checks |
 | `make bank-cts`, `bank-route`, `bank-final`, `bank-views`, `bank-clock-report` | the bank's back end, its timing views and clock report |
-| `make xprop`, `scan-sim-bank`, `scan-sim-top` | four-state reset simulation, scan shift simulation through every chain |
+| `make xprop`, `scan-sim-bank`, `scan-sim-top`, `scan-sim-bank-planted`, `scan-sim-top-planted` | four-state reset simulation, scan shift simulation through every chain, and the same with a planted inverted link, which must fail exactly its chain |
 | `make top-clock-report`, `check-vt-bank`, `check-vt-top` | the top's clock tree at each corner, the SLVT share of both final databases |
 | `make flat-timing` | flat timing of the top with the eight banks linked in, at SS and FF |
 | `make top-ir`, `top-ir-planted` | the project's own static IR check of the top at the bank pins, and the same check at four times the bank power, which must fail |
@@ -145,7 +154,9 @@ calls it.
 | `make signoff` | every stage that exists at both levels, `signoff run` at both levels, the project's own checks, then `make handoff` |
 
 `make top-global-route` stops at global route, where each change of the top is judged, and `make top-route`
-runs the detailed router on 12 threads (1 h 30 min for top route 4). A top built in another work area,
+runs the detailed router on 12 threads (1 h 15 min for top route 6). `make top-eco` extracts the routed
+top and, where a clock pin, hold or setup misses its target, repairs it and routes the design again from
+new guides (about as long again); a route that meets every target passes through unchanged. A top built in another work area,
 or on an earlier bank, is judged by pointing sign-off's variables at it, as top route 2 was:
 `signoff run signoff/ldq_top.toml -D top_results=... -D bank_views=... -D bank_gds=...`.
 
