@@ -168,6 +168,8 @@ Project checks before the ECO
    flat_timing: FF setup WNS 238.3 ps TNS 0.0 ps 0 violating, hold WNS -5.7 ps TNS -21.7 ps 8 violating
    scan: 40 chains, 19036 flops, 0 failed, SCAN PASS
    check_vt: 23061 logic cells, SLVT share 18.1% (at most 25%)
+   ir_top: VDD worst 7.50 mV (1.072% of 0.7 V, limit 1.50%) at bank pins of u_bank2: pass
+   ir_top: VSS worst 8.01 mV (1.144% of 0.7 V, limit 1.50%) at bank pins of u_bank4: pass
    clock_report: slow clk: 11 of 2706 pins over 60; typical: 7; fast: 3 (worst 99.2, 84.5, 78.8 ps)
 
 The worst flat path runs from an insert skid register through the insert address mux into

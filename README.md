@@ -54,7 +54,7 @@ coverage check at both levels.
 | Top SLVT share | at most 25% of cells | 18.1% on the final database before the ECO | top_route_6 |
 | Top DRC, LVS, routing | clean | 0 router violations after 19 passes; signoff routing, lvs and drc pass | top_route_6 |
 | Top clock tree | 60 ps slew at every tree pin | sign-off: register clock pins 26.0 ps at TT, port skew 58.7, 47.3 and 39.8 ps at SS, TT and FF (limit 62.5); own report: 11, 7 and 3 tree pins over at SS, TT and FF on one branch net (worst 99.2 ps at SS), before the ECO | top_route_6 |
-| Top static IR drop | 1.5% (its share of 2%) | sign-off 3.10% VDD, 2.83% VSS at the banks, which it draws at the middle of their pin straps (pending, 'tool:'); own check `make top-ir` 1.07% and 1.14% at the bank pins (top route 4); sign-off at the top's cells 1.11% and 0.88% | top_route_6, top_route_4 |
+| Top static IR drop | 1.5% (its share of 2%) | sign-off 3.10% VDD, 2.83% VSS at the banks, which it draws at the middle of their pin straps (pending, 'tool:'); own check `make top-ir` 1.07% and 1.14% at the bank pins (top route 6 before the ECO, as in route 4); sign-off at the top's cells 1.11% and 0.88% (top route 4) | top_route_6, top_route_4 |
 | Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation through all 40 chains passes before the ECO | top_route_6 |
 | Channels between banks | at most 10 um | 8.64 um | top_place_1 |
 | Spine | at least 20 um | 24.3 um, set by routing; die 495.936 x 138.78 um | top_place_2 |
@@ -82,8 +82,8 @@ coverage check at both levels.
 - The IR row is open as a fault of the sign-off analysis ('tool:' in `signoff/pending`): it ties each
   bank's 75 mA to the middle of the bank's M5 pin straps, where the bank's current enters them along
   their length. The project's own check, `make top-ir`, stands in for it at the bank pins and reads 1.07%
-  and 1.14%. It uses default activity, so at the top's own cells it reads 1.86% and 2.05% and does not
-  judge them there; sign-off, with the workload's activity, reads 1.11% and 0.88% at those cells. The
+  and 1.14% in route 6 before the ECO. It uses default activity, so at the top's own cells it reads 1.38%
+  and 1.52% there and does not judge them; sign-off, with the workload's activity, reads 1.11% and 0.88% at those cells. The
   specification's drop budget by layer was set before the banks' current was counted.
 - Signal nets are held to 24 loads after the tree since route 5, which cleared the 149 pins over the slew
   limit of route 4; sign-off's electrical check passes in route 6.
