@@ -601,10 +601,10 @@ The banks' own tree makes them the latest group anywhere lower in the tree, so o
 no padding for the rest. The ECO stage after the detailed route upsizes or splits the driver of any net
 with a clock pin over 57 ps at SS in the extracted layout.
 
-The table holds the figures of top route 6 before its ECO. They come from the project's clock report on
+The table holds the figures of top route 6 after its ECO. They come from the project's clock report on
 the extracted final database, without OCV derates, and from sign-off's clock checks.
 
-.. list-table:: Top clock tree (top route 6 before the ECO, ps)
+.. list-table:: Top clock tree (top route 6 after its ECO, ps)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -613,46 +613,46 @@ the extracted final database, without OCV derates, and from sign-off's clock che
      - TT
      - FF
    * - ``clk`` insertion delay to the top's 1,792 register clock pins, min, mean, max
-     - 497.7, 517.9, 576.3
-     - 368.2, 382.5, 429.7
-     - 292.8, 304.9, 344.8
+     - 484.7, 515.6, 559.8
+     - 359.4, 380.7, 416.7
+     - 286.7, 303.3, 333.9
    * - ``clk`` arrival at the eight bank clock pins, min, mean, max
-     - 306.6, 313.8, 323.7
-     - 227.7, 232.8, 239.7
-     - 180.7, 186.0, 191.8
+     - 305.4, 314.4, 323.5
+     - 226.6, 233.3, 239.5
+     - 181.7, 186.4, 192.5
    * - ``clk`` arrival inside the banks, min, max (estimate)
-     - 535.4, 552.5
-     - 393.2, 405.3
-     - 310.4, 321.5
+     - 534.2, 552.3
+     - 392.1, 405.1
+     - 311.4, 322.3
    * - ``clk`` skew over the registers
-     - 78.6
-     - 61.5
-     - 52.0
+     - 75.0
+     - 57.2
+     - 47.2
    * - ``clk`` port skew at sign-off (limit 62.5), port registers over of 1,255
-     - 58.7, 0
-     - 47.3, 0
-     - 39.8, 0
-   * - ``clk`` worst tree pin slew, pins over 60 ps of 2,706
-     - 99.2, 11
-     - 84.5, 7
-     - 78.8, 3
+     - 44.2, 0
+     - 36.0, 0
+     - 30.5, 0
+   * - ``clk`` worst tree pin slew, pins over 60 ps of 2,708
+     - 45.2, 0
+     - 35.3, 0
+     - 32.3, 0
    * - ``clk`` worst register pin slew at sign-off, pins over 60 ps of 1,868
      -
-     - 26.0, 0
+     - 24.0, 0
      -
    * - ``rp_clk`` insertion delay to 76 register clock pins, min, mean, max
-     - 150.9, 154.2, 155.9
-     - 110.2, 112.8, 114.2
-     - 87.1, 89.2, 90.7
+     - 148.4, 152.0, 153.6
+     - 108.3, 110.9, 112.3
+     - 85.4, 87.6, 89.0
    * - ``rp_clk`` skew, worst tree pin slew (0 of 98 pins over 60 ps)
-     - 5.0, 41.6
+     - 5.2, 41.6
      - 4.0, 27.5
-     - 3.5, 22.8
+     - 3.5, 20.0
 
-Every tree pin over 60 ps is a leaf buffer input on the net of ``clkbuf_2_3__f_clk_spine_regs``, which
-drives ten leaf buffers of the free registers. The estimate after the tree read 57.7 ps there, because it
-takes the clock wires on M5, while the routed nets run largely on M2 to M4 with a via stack at each pin.
-The ECO stage upsizes that driver and splits its net.
+Before the ECO, 11 tree pins were over 60 ps at SS (worst 99.2 ps), all leaf buffer inputs on the net of
+``clkbuf_2_3__f_clk_spine_regs``, which drives ten leaf buffers of the free registers. The estimate after
+the tree read 57.7 ps there, because it takes the clock wires on M5, while the routed nets run largely on
+M2 to M4 with a via stack at each pin. The ECO upsized that driver and split its net.
 
 
 Scan

@@ -199,6 +199,16 @@ cause of each change.
      - 0 (router), 0 (deck)
      - 68,826 die, 3,009 cells
      - top_route_6
+   * - top route 6 after its ECO
+     - c3e2e71
+     - GDS, sign-off of timing, clocks, routing and lvs
+     - +0.4
+     - 0
+     - -3.1 (FF)
+     - 0
+     - 0 (router)
+     - 68,826 die, 3,015 cells
+     - top_route_6
    * - power of both levels from sign-off's workloads
      - 
      - sign-off power

@@ -3,7 +3,8 @@ Top route 6: the clock tree placed by its clock pins
 
 Route 6 is the top of routes 4 and 5 (same synthesis, floorplan and placement, on the views of bank route 4)
 with a new tree stage and an ECO stage after the detailed route. It was built by ``make top-final`` in
-``build/top`` from commit 5e32756 (tree stage) and c3e2e71 (ECO stage).
+``build/top`` from commit 5e32756 (tree stage) and c3e2e71 (ECO stage, and the final stage's SPEF with the
+cut resistances; the final database before the ECO was built with that SPEF setting, without the ECO).
 
 Cause
 -----
@@ -155,9 +156,51 @@ without a global route, so ``global_route -start_incremental`` and ``-end_increm
 globally and hand the detailed router a guide for each. The stage now routes the whole design again from
 the new guides (``TOP_ECO_ROUTE = all``).
 
-The ECO's detailed route of the whole design had reached 17 violations after 11 passes (about 1 h 25 min,
-beside other runs) when this record was written. Route 6 after the ECO is therefore neither finished nor
-signed off here, and every figure above and below is of route 6 before the ECO.
+The ECO's detailed route of the whole design converged without violations after 15 passes in 1 h 35 min
+on 12 threads, beside other runs (17177, 4787, 3966, 635, 199, 87, 39, 30, 26, 26, 17, 17, 1, 1, 0).
+
+After the ECO
+-------------
+
+``make top-final`` then ran on the ECO's database. Sign-off ran on its timing, clock, electrical,
+routing, lvs and equivalence checks (``--only`` with its own ``--out``); drc, the gate-level simulations,
+IR and the remaining checks were not run after the ECO.
+
+.. list-table:: Route 6 before and after its ECO
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Before
+     - After
+   * - setup at SS, TT, FF
+     - +21.6, +166.8, +238.3 ps
+     - +0.4, +150.9, +221.8 ps
+   * - hold at SS, TT, FF
+     - +13.7, +0.6, -5.7 ps (8 endpoints)
+     - +7.8, +2.9, -3.1 ps (1 endpoint)
+   * - port skew at SS, TT, FF (limit 62.5 ps)
+     - 58.7, 47.3, 39.8 ps
+     - 44.2, 36.0, 30.5 ps
+   * - register clock pin slew at TT (sign-off)
+     - 26.0 ps
+     - 24.0 ps
+   * - own clock report, tree pins over 60 ps at SS, TT, FF
+     - 11, 7, 3 (worst 99.2 ps)
+     - 0, 0, 0 (worst 45.2, 35.3, 32.3 ps)
+   * - flat timing, setup at SS and hold at FF
+     - -37.0 ps (7), -5.7 ps (8)
+     - -17.3 ps (3), -3.1 ps (1)
+   * - scan shift simulation, 40 chains
+     - pass
+     - pass
+   * - logic cells, SLVT share
+     - 23,061, 18.1%
+     - 23,115, 18.1%
+
+The one hold miss left (``u_merge.m_age[1]`` QN to ``u_retire_flush.flush_age_q[4]`` SI) and the loss of
+setup come from the ECO's full route: its repairs were judged on the route before it. Setup at SS is now
+set by ``u_bank3/res_valid`` to ``u_merge.m_age[1]``.
 
 Project checks before the ECO
 -----------------------------
@@ -186,8 +229,10 @@ planted floorplan faults were not run on route 6; the RTL is unchanged since rel
 Open
 ----
 
-- Route 6 after the ECO: the detailed route, the final stage and sign-off.
-- Flat setup at SS, -37.0 ps on seven paths into the banks: the ECO repairs setup to 5 ps through the
-  views, which does not reach them. Its setup margin, or a limit on the drive of the cells that feed a
-  bank pin, must come from this correlation.
+- Hold at FF, -3.1 ps on one scan input after the ECO. Another ECO round repairs it, but costs another
+  route of the whole design, and the ECO's own margins should allow for that route.
+- Flat setup at SS, -17.3 ps on three paths into the banks after the ECO: the ECO repairs setup through
+  the views, which does not reach them. Its setup margin, or a limit on the drive of the cells that feed
+  a bank pin, must come from this correlation.
+- drc, gate-level simulations and IR on the database after the ECO.
 - The ECO stage's route of the changed nets alone, which would take minutes instead of an hour.

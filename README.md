@@ -17,16 +17,17 @@ sign-off analysis draws each bank's current; each miss is listed in `signoff/pen
 `make signoff` run and its results line by line are in runs/release_1_0; its figures equal those of
 bank_route_4 and top_route_4, which it rebuilt exactly. Bench figures come from sign-off's bench in that run.
 
-After the release, main builds the top's clock tree anew (top route 6, runs/top_route_6). The tree
-builder lays the branch points of every subtree along the spine across the wrong axis, so the tree stage
-keeps its topology and places it again by the clock pins that it serves, with repeaters on far loads and
-each group of registers padded to the latest. Route 6, before its ECO, passes sign-off's clock slew and
-port skew at every corner (26.0 ps at TT, 58.7 ps of port skew at SS), signal slew, setup (+21.6 ps at SS),
-drc, lvs, equivalence and the gate-level simulations, and misses hold at FF by 5.7 ps on eight scan inputs.
-The project's clock report, which judges every pin of the tree at every corner, finds 11 pins over 60 ps at
-SS on one branch net. A scripted ECO stage repairs both on the routed database; its detailed route had not
-finished when this was written, so route 6 after the ECO is not signed off. These figures come from commit
-c3e2e71 and the databases in runs/top_route_6.
+After the release, main builds the top's clock tree anew and repairs the routed top by a scripted ECO
+(top route 6, runs/top_route_6). The tree builder lays the branch points of every subtree along the spine
+across the wrong axis, so the tree stage keeps its topology and places it again by the clock pins that it
+serves, with repeaters on far loads and each group of registers padded to the latest. Route 6 after its
+ECO passes sign-off's clocks (register clock pins at most 24.0 ps at TT, port skew 44.2 ps at SS),
+electrical, setup (+0.4 ps at SS), routing, lvs and equivalence, and the project's clock report passes at
+every corner (worst tree pin 45.2 ps at SS). It misses hold at FF by 3.1 ps on one scan input, and IR drop
+stays open as a fault of the sign-off analysis. Before the ECO, the same route also passed drc, the
+gate-level simulations and the remaining sign-off checks (runs/top_route_6); after it, sign-off ran on
+the timing, clock, electrical, routing, lvs and equivalence checks only. These figures come from commit
+c3e2e71, and the top is not signed off.
 
 **RTL freeze: commit 8cecca1.** Both levels' RTL has not changed since then. From here an RTL change
 needs a reason from a report, a review finding or a failing test, and `make ci` runs sign-off's
@@ -47,15 +48,15 @@ coverage check at both levels.
 | Bank DRC, LVS, routing | clean | 0 router violations; signoff drc and lvs pass | bank_route_4 |
 | Bank clock tree | 60 ps slew at every tree pin | worst 41.4 ps at TT, 56.8 ps at SS | bank_route_4 |
 | Bank scan | four chains, at most 600 flops | 537, 537, 537, 535; shift simulation on the final database passes | bank_route_4 |
-| Top sign-off | SIGNOFF PASS | route 6 before the ECO, sign-off without its RTL, bench, coverage, mutant and planted-fault checks (unchanged since release 1.0, where they pass): open on hold at FF and IR drop (pending), every other check passes | top_route_6, release_1_0 |
-| Top setup at SS with OCV | slack >= 0 | +21.6 ps | top_route_6 |
-| Top hold at SS and FF | slack >= 0 | -5.7 ps at FF (8 endpoints, scan inputs), +0.6 ps at TT, +13.7 ps at SS, before the ECO | top_route_6 |
-| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,061 logic cells on the final database before the ECO | top_route_6 |
-| Top SLVT share | at most 25% of cells | 18.1% on the final database before the ECO | top_route_6 |
-| Top DRC, LVS, routing | clean | 0 router violations after 19 passes; signoff routing, lvs and drc pass | top_route_6 |
-| Top clock tree | 60 ps slew at every tree pin | sign-off: register clock pins 26.0 ps at TT, port skew 58.7, 47.3 and 39.8 ps at SS, TT and FF (limit 62.5); own report: 11, 7 and 3 tree pins over at SS, TT and FF on one branch net (worst 99.2 ps at SS), before the ECO | top_route_6 |
+| Top sign-off | SIGNOFF PASS | route 6 after its ECO: hold at FF open (pending), every other check run passes; before the ECO drc, gatesim and the rest pass and IR is open ('tool:'); full run of release 1.0: SIGNOFF OPEN, 27 passed | top_route_6, release_1_0 |
+| Top setup at SS with OCV | slack >= 0 | +0.4 ps (+21.6 ps before the ECO) | top_route_6 |
+| Top hold at SS and FF | slack >= 0 | -3.1 ps at FF (1 endpoint, a scan input), +2.9 ps at TT, +7.8 ps at SS | top_route_6 |
+| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,115 logic cells on the final database | top_route_6 |
+| Top SLVT share | at most 25% of cells | 18.1% on the final database | top_route_6 |
+| Top DRC, LVS, routing | clean | 0 router violations (19 passes in the route, 15 in the ECO's route); signoff routing and lvs pass, drc passes before the ECO and was not run after it | top_route_6 |
+| Top clock tree | 60 ps slew at every tree pin | own report: 0 of 2,708 tree pins over at SS, TT and FF (worst 45.2 ps at SS); sign-off: register clock pins 24.0 ps at TT, port skew 44.2, 36.0 and 30.5 ps at SS, TT and FF (limit 62.5) | top_route_6 |
 | Top static IR drop | 1.5% (its share of 2%) | sign-off 3.10% VDD, 2.83% VSS at the banks, which it draws at the middle of their pin straps (pending, 'tool:'); own check `make top-ir` 1.07% and 1.14% at the bank pins (top route 6 before the ECO, as in route 4); sign-off at the top's cells 1.11% and 0.88% (top route 4) | top_route_6, top_route_4 |
-| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation through all 40 chains passes before the ECO | top_route_6 |
+| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation through all 40 chains passes on the final database | top_route_6 |
 | Channels between banks | at most 10 um | 8.64 um | top_place_1 |
 | Spine | at least 20 um | 24.3 um, set by routing; die 495.936 x 138.78 um | top_place_2 |
 | M7 reservation | a third of the tracks | 2,592 of 7,749 tracks (33.45%) blocked, evenly spread | check-top-floorplan |
@@ -70,30 +71,30 @@ coverage check at both levels.
 ## Open items and known weaknesses
 
 - The top's open sign-off items are listed in `signoff/pending` with their figures.
-- The top's clock tree met sign-off's clock checks in route 6 before the ECO. One branch net of the free
-  registers' tree (10 leaf buffers) still reads 99.2 ps at SS in the extracted layout, where the estimate
-  after the tree read 57.7 ps: clock wires are estimated on M5, and the routed ones run largely on M2 to
-  M4 with a via stack at each pin. The ECO stage upsizes and splits that net. Route 5 and the repair of the
-  built tree that did not converge are in runs/top_route_5.
-- The ECO stage routes the whole design again from new guides (1 h 15 min on 12 threads). Routing only
-  the changed nets left about 500 violations against wires of nets without guides (runs/top_route_6).
-- Hold at FF before the ECO misses by 5.7 ps on eight scan inputs of the merge unit, and hold at TT has
-  0.6 ps to spare. Port skew at SS is 58.7 ps against the 62.5 ps limit.
+- The tree stage's estimate takes the clock wires on M5, and the routed ones run largely on M2 to M4 with
+  a via stack at each pin. One branch net of ten leaf buffers read 57.7 ps there and 99.2 ps at SS after
+  extraction, and only the ECO brought it under the limit. Route 5 and the repair of the built tree that
+  did not converge are in runs/top_route_5.
+- The ECO stage routes the whole design again from new guides (1 h 35 min on 12 threads beside other
+  runs). Routing only the changed nets left about 500 violations against wires of nets without guides
+  (runs/top_route_6). The whole route moved setup at SS from +21.6 to +0.4 ps and left one hold miss of
+  3.1 ps at FF, because the ECO's repairs were judged on the route before it.
+- Hold at TT has 2.9 ps to spare, and setup at SS 0.4 ps.
 - The IR row is open as a fault of the sign-off analysis ('tool:' in `signoff/pending`): it ties each
   bank's 75 mA to the middle of the bank's M5 pin straps, where the bank's current enters them along
   their length. The project's own check, `make top-ir`, stands in for it at the bank pins and reads 1.07%
-  and 1.14% in route 6 before the ECO. It uses default activity, so at the top's own cells it reads 1.38%
+  and 1.14% in route 6 before the ECO (not run after it). It uses default activity, so at the top's own cells it reads 1.38%
   and 1.52% there and does not judge them; sign-off, with the workload's activity, reads 1.11% and 0.88% at those cells. The
   specification's drop budget by layer was set before the banks' current was counted.
 - Signal nets are held to 24 loads after the tree since route 5, which cleared the 149 pins over the slew
   limit of route 4; sign-off's electrical check passes in route 6.
 - Each bank's own multiplexers were held beside their banks in one trial and made the wiring worse
   (runs/top_route_4), so the placer keeps them between the ports and the banks.
-- Flat timing of top route 6 before the ECO reads setup -37.0 ps at SS on seven paths into the banks
-  (worst into `u_bank7`), where sign-off through the bank's views reads +21.6 ps: an `INVx1` drives the
-  long wire to the bank's pin, and the bank's first hold buffer sees that slow edge. The ECO repairs
-  setup through the views and does not reach these paths. At FF flat timing finds the same eight hold
-  misses as sign-off.
+- Flat timing of top route 6 after its ECO reads setup -17.3 ps at SS on three paths into the banks,
+  where sign-off through the bank's views reads +0.4 ps (before the ECO -37.0 ps on seven paths, where an
+  `INVx1` drove the long wire to `u_bank7`'s pin and the bank's first hold buffer saw that slow edge).
+  The ECO repairs setup through the views and does not aim at these paths. At FF flat timing finds the
+  same hold miss as sign-off.
 - The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing
   at the top may lose inside a bank. Flat timing of route 6 shows no hold miss inside a bank.
 - The scan shift simulation's expected stream comes from the chains that it traces in the netlist it
