@@ -7,7 +7,7 @@ level (`ldq_top`) holds the port router and bank arbiters, the violation merge, 
 and a register port with mode bits and event counters. Each bank keeps its load fields in four
 `fakeregfile_32x46` macros a way, 64 macros in all.
 
-![ldq_top after routing (top route 6 before its ECO)](runs/ldq_top_final.png)
+![ldq_top after routing (top route 6 after its ECO)](runs/ldq_top_final.png)
 
 **Release 1.0 is commit 328e1f8, and the design is not signed off as a whole.** `ldq_bank` is: its
 sign-off run ends in SIGNOFF PASS (30 checks). The top, built on that bank through a detailed route that
