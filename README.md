@@ -25,8 +25,10 @@ ECO passes sign-off's clocks (register clock pins at most 24.0 ps at TT, port sk
 electrical, setup (+0.4 ps at SS), routing, lvs and equivalence, and the project's clock report passes at
 every corner (worst tree pin 45.2 ps at SS). It misses hold at FF by 3.1 ps on one scan input, and IR drop
 stays open as a fault of the sign-off analysis. Before the ECO, the same route also passed drc, the
-gate-level simulations and the remaining sign-off checks (runs/top_route_6); after it, sign-off ran on
-the timing, clock, electrical, routing, lvs and equivalence checks only. These figures come from commit
+gate-level simulations and the structure, grid, crossing, macro, power and constraint checks
+(runs/top_route_6); after it, sign-off ran on the timing, clock, electrical, routing, lvs and
+equivalence checks only. The RTL, bench, coverage, mutant and planted-fault checks were not run on
+route 6; the RTL is unchanged since release 1.0, where they pass. These figures come from commit
 c3e2e71, and the top is not signed off.
 
 **RTL freeze: commit 8cecca1.** Both levels' RTL has not changed since then. From here an RTL change
