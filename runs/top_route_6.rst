@@ -163,8 +163,9 @@ After the ECO
 -------------
 
 ``make top-final`` then ran on the ECO's database. Sign-off ran on its timing, clock, electrical,
-routing, lvs and equivalence checks (``--only`` with its own ``--out``); drc, the gate-level simulations,
-IR and the remaining checks were not run after the ECO.
+routing, lvs, equivalence, gate-level simulation, structure, crossing and constraint checks (``--only``
+with their own ``--out``), and each passed except hold at FF. drc, grid, macros, power and IR were not
+run after the ECO.
 
 .. list-table:: Route 6 before and after its ECO
    :header-rows: 1
@@ -234,5 +235,5 @@ Open
 - Flat setup at SS, -17.3 ps on three paths into the banks after the ECO: the ECO repairs setup through
   the views, which does not reach them. Its setup margin, or a limit on the drive of the cells that feed
   a bank pin, must come from this correlation.
-- drc, gate-level simulations and IR on the database after the ECO.
+- drc, grid, macros, power and IR on the database after the ECO.
 - The ECO stage's route of the changed nets alone, which would take minutes instead of an hour.

@@ -26,8 +26,8 @@ electrical, setup (+0.4 ps at SS), routing, lvs and equivalence, and the project
 every corner (worst tree pin 45.2 ps at SS). It misses hold at FF by 3.1 ps on one scan input, and IR drop
 stays open as a fault of the sign-off analysis. Before the ECO, the same route also passed drc, the
 gate-level simulations and the structure, grid, crossing, macro, power and constraint checks
-(runs/top_route_6); after it, sign-off ran on the timing, clock, electrical, routing, lvs and
-equivalence checks only. The RTL, bench, coverage, mutant and planted-fault checks were not run on
+(runs/top_route_6); after it, sign-off ran on every check but drc, grid, macros, power, IR and those
+below, and each passed except hold. The RTL, bench, coverage, mutant and planted-fault checks were not run on
 route 6; the RTL is unchanged since release 1.0, where they pass. These figures come from commit
 c3e2e71, and the top is not signed off.
 
@@ -50,7 +50,7 @@ coverage check at both levels.
 | Bank DRC, LVS, routing | clean | 0 router violations; signoff drc and lvs pass | bank_route_4 |
 | Bank clock tree | 60 ps slew at every tree pin | worst 41.4 ps at TT, 56.8 ps at SS | bank_route_4 |
 | Bank scan | four chains, at most 600 flops | 537, 537, 537, 535; shift simulation on the final database passes | bank_route_4 |
-| Top sign-off | SIGNOFF PASS | route 6 after its ECO: hold at FF open (pending), every other check run passes; before the ECO drc, gatesim and the rest pass and IR is open ('tool:'); full run of release 1.0: SIGNOFF OPEN, 27 passed | top_route_6, release_1_0 |
+| Top sign-off | SIGNOFF PASS | route 6 after its ECO: hold at FF open (pending), every other check run passes (drc, grid, macros, power and IR not run after it); before the ECO drc and the rest pass and IR is open ('tool:'); full run of release 1.0: SIGNOFF OPEN, 27 passed | top_route_6, release_1_0 |
 | Top setup at SS with OCV | slack >= 0 | +0.4 ps (+21.6 ps before the ECO) | top_route_6 |
 | Top hold at SS and FF | slack >= 0 | -3.1 ps at FF (1 endpoint, a scan input), +2.9 ps at TT, +7.8 ps at SS | top_route_6 |
 | Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,115 logic cells on the final database | top_route_6 |
