@@ -13,6 +13,8 @@ FLAT_BANK_NETLIST ?= $(BUILD)/bank/final.v
 FLAT_BANK_SPEF ?= $(BUILD)/bank/final.spef
 FLAT_SDC ?= constraints/ldq_top_func.sdc
 FLAT_SIGNOFF_JSON ?= $(BUILD)/signoff/ldq_top/report.json
+FLAT_BANK_DRIVERS ?=
+FLAT_BANK_DRIVERS_MARGIN ?= 10
 
 .PHONY: flat-timing flat-timing-report flat-timing-estimate
 
@@ -27,6 +29,7 @@ flat-timing:
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_ESTIMATED=$(FLAT_TOP_ESTIMATED) \
 	  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_SDC=$(FLAT_SDC) \
 	  FLAT_SIGNOFF_JSON=$(FLAT_SIGNOFF_JSON) FLAT_ENFORCE=$(FLAT_ENFORCE) \
+	  FLAT_BANK_DRIVERS=$(FLAT_BANK_DRIVERS) FLAT_BANK_DRIVERS_MARGIN=$(FLAT_BANK_DRIVERS_MARGIN) \
 	    timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
 	    > $$log 2>&1; \
 	  result=$$?; \

@@ -49,9 +49,12 @@ TOP_ROUTE_INPUTS = $(TOP_SAVE)/global_route.stamp flow/top/backend.mk
 TOP_ROUTE_THREADS := 12
 TOP_ECO_INPUTS = $(TOP_SAVE)/route.stamp flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/eco_route.tcl \
 	flow/top/global_route_pre.tcl flow/common/clock_tree.tcl
-TOP_FINAL_INPUTS = $(TOP_SAVE)/eco.stamp flow/top/fill_pre.tcl flow/top/final_report_pre.tcl $(TOP_BANK_GDS)
+TOP_ECO2_INPUTS = $(TOP_SAVE)/eco.stamp flow/top/eco2.tcl flow/top/eco2_extract.tcl \
+	flow/top/eco2_route.tcl flow/top/global_route_pre.tcl scripts/flat_timing.tcl constraints/ldq_top_func.sdc \
+	$(BUILD)/bank/final.v $(BUILD)/bank/final.spef
+TOP_FINAL_INPUTS = $(TOP_SAVE)/eco2.stamp flow/top/fill_pre.tcl flow/top/final_report_pre.tcl $(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-final top-place-timing top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-eco2 top-final top-place-timing top-picture \
 	top-layout-picture check-top-floorplan
 
 # The bank views come from the bank flow's abstract. Once they exist, their content is part of the
@@ -158,13 +161,40 @@ top-eco: top-route
 	  $(TOP_STAMP) write $(TOP_SAVE)/eco.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS)" -- $(TOP_ECO_INPUTS); \
 	fi
 
+# Second ECO on the first one's extraction, with flat timing at SS. Each top net into a bank on a
+# setup path within 10 ps in flat timing gets a repeater where its bank inputs are over 60 ps,
+# then hold repair at 8 ps and setup repair at 5 ps. The changed nets get new guides, every other
+# net keeps the first ECO's, and the whole top is routed again.
+TOP_ECO2_SETTINGS = TOP_ECO_BANK_SLEW=60 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=5
+TOP_ECO2_FLAT := $(TOP_SAVE)/eco2_flat
+top-eco2: top-eco
+	@if $(TOP_STAMP) check $(TOP_SAVE)/eco2.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO2_SETTINGS)" -- $(TOP_ECO2_INPUTS); then \
+	  echo "top-eco2: inputs unchanged, $(TOP_SAVE)/eco2.odb kept"; \
+	else \
+	  rm -f $(TOP_SAVE)/eco2.stamp && \
+	  cp $(TOP_SAVE)/eco.odb $(TOP_RESULTS)/5_4_eco.odb && \
+	  cp $(TOP_SAVE)/route.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
+	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/eco2_extract.tcl RUN_LOG_NAME_STEM=5_5_eco2_extract && \
+	  { $(MAKE) --no-print-directory flat-timing FLAT_OUT=$(TOP_ECO2_FLAT) FLAT_CORNERS=SS FLAT_ENFORCE=0 \
+	      FLAT_TOP_NETLIST=$(TOP_RESULTS)/5_5_eco2_in.v FLAT_TOP_SPEF=$(TOP_RESULTS)/5_5_eco2_in.spef \
+	      FLAT_SIGNOFF_JSON=$(TOP_ECO2_FLAT)/none FLAT_BANK_DRIVERS=$(TOP_ECO2_FLAT)/drivers.txt \
+	      FLAT_BANK_DRIVERS_MARGIN=10 && test -f $(TOP_ECO2_FLAT)/drivers.txt; } && \
+	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO2_SETTINGS) \
+	    TOP_ECO_BANK_DRIVERS=$(abspath $(TOP_ECO2_FLAT))/drivers.txt \
+	    run RUN_SCRIPT=$(CURDIR)/flow/top/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2 && \
+	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco2_route.tcl \
+	    RUN_LOG_NAME_STEM=5_5_eco2_route && \
+	  cp $(TOP_RESULTS)/5_5_eco2.odb $(TOP_SAVE)/eco2.odb && \
+	  $(TOP_STAMP) write $(TOP_SAVE)/eco2.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO2_SETTINGS)" -- $(TOP_ECO2_INPUTS); \
+	fi
+
 # Filler cells, final report with extraction, GDS and the final netlist
-top-final: top-eco
+top-final: top-eco2
 	@if $(TOP_STAMP) check $(TOP_SAVE)/final.stamp $(TOP_SETTINGS) -- $(TOP_FINAL_INPUTS); then \
 	  echo "top-final: inputs unchanged, $(TOP_SAVE)/final.odb kept"; \
 	else \
 	  rm -f $(TOP_SAVE)/final.stamp && \
-	  cp $(TOP_SAVE)/eco.odb $(TOP_RESULTS)/5_2_route.odb && \
+	  cp $(TOP_SAVE)/eco2.odb $(TOP_RESULTS)/5_2_route.odb && \
 	  cp $(TOP_SAVE)/route.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
 	  $(ORFS_TOP) PRE_FILLCELL_TCL=$(CURDIR)/flow/top/fill_pre.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
 	  $(ORFS_TOP) do-gds && \

@@ -241,6 +241,40 @@ proc report_check {side title} {
 lassign [report_check max "setup"] setup_wns setup_tns setup_count
 lassign [report_check min "hold"] hold_wns hold_tns hold_count
 
+# Top drivers of bank inputs on setup paths under the margin, for the ECO
+# The bank's views are written at an ideal input slew, so a slow edge at a bank input costs
+# flat slack that the views do not show. The ECO sizes up the top cells driving such inputs.
+if {[info exists ::env(FLAT_BANK_DRIVERS)] && $::env(FLAT_BANK_DRIVERS) ne ""} {
+  set margin [setting FLAT_BANK_DRIVERS_MARGIN]
+  set drivers [dict create]
+  set ::bank_to_bank 0
+  set path_ends [find_timing_paths -path_delay max -through [get_pins u_bank*/*] -slack_max $margin \
+    -group_path_count 100000 -endpoint_path_count 4]
+  foreach path_end $path_ends {
+    set slack [get_property $path_end slack]
+    set previous ""
+    # OpenSTA lists a path's pins from the endpoint back to the clock source.
+    foreach pin [lreverse [[$path_end path] pins]] {
+      set name [get_full_name $pin]
+      if {$previous ne "" && [regexp {^(u_bank\d+)/} $name -> bank] && ![string match $bank/* $previous]} {
+        set driver [get_full_name [get_cells -of_objects [get_pins $previous]]]
+        if {[string match u_bank* $driver]} {
+          incr ::bank_to_bank
+        } elseif {![dict exists $drivers $driver] || [dict get $drivers $driver] > $slack} {
+          dict set drivers $driver $slack
+        }
+      }
+      set previous $name
+    }
+  }
+  set handle [open $::env(FLAT_BANK_DRIVERS) w]
+  dict for {driver slack} $drivers {
+    puts $handle [format "%s %.1f" $driver $slack]
+  }
+  close $handle
+  note "bank drivers  [dict size $drivers] top cells drive bank inputs on setup paths under $margin ps, $::bank_to_bank bank-to-bank links left out"
+}
+
 # Sign-off figures for the same corner
 set signoff_json [setting FLAT_SIGNOFF_JSON]
 if {[file exists $signoff_json]} {

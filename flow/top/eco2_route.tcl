@@ -1,0 +1,14 @@
+# Detailed route of the whole top after the second ECO
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_5_eco2_placed.odb 5_1_grt.sdc
+set guides $::env(RESULTS_DIR)/5_5_eco2.guide
+if {[file size $guides] > 0} {
+  read_guides $guides
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco2_drc.rpt -verbose 1
+  set violations [detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 947 "eco2: $violations routing violations left"
+  }
+}
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco2.odb
