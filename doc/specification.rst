@@ -970,7 +970,8 @@ measured.
        bank's pin-to-register wire
      - about 1,050 ps
      - arrival 1,052 ps at a bank's request pins, ideal clocks (top placement 1). In flat timing, -17.0 ps on
-       three insert paths into ``u_bank7`` (top route 4, estimate)
+       three insert paths into ``u_bank7`` (top route 4, estimate), and -15.8 ps on one (top route 6 after
+       its second ECO)
    * - cycle 1, pop loop at a port
      - local arbiter copy, pop, occupancy and ready
      - about 860 ps
@@ -1027,11 +1028,21 @@ bank's worst setup is +46.2 ps on the ``rej_valid`` output (bank route 4, estima
 0.85 ns through the bank's views with +2.7 ps (top route 4, estimate). Flat timing of the same top reads -17.0 ps on three
 insert paths into ``u_bank7``, so the split has no margin left at that bank.
 
-Hold is met inside the bank at every corner, with +5.3 ps at FF (bank route 4). The top misses hold by
-22.0 ps at FF on 74 endpoints and by 7.1 ps at TT on 3, all scan inputs of the register port's counters and
-read data, whose capture clocks come late on the ``clk`` tree (top route 4).
+The split also assumes a sharp edge at the bank's inputs. The bank's views are written at an ideal input
+slew, and each input holds a single setup value, so the time that a slow edge adds inside the bank is
+missing from the top's timing through the views. For example, an ``INVx1`` at the top drove 15.7 fF of
+wire to ``u_bank7/ins_tag[18]`` and put 218 ps on the pin, where the bank's first hold buffer then took
+89 ps. The path read +41.7 ps through the views and -17.3 ps flat (top route 6 after its first ECO). The
+top's second ECO therefore takes the bank inputs to repair from flat timing at SS, and puts a repeater
+halfway along each of those nets whose pins see more than 60 ps. After it, flat timing reads -15.8 ps on
+one insert path, and sign-off through the views +6.0 ps (top route 6 after its second ECO).
+
+Hold is met inside the bank at every corner, with +5.3 ps at FF (bank route 4). At the top, hold read
+-22.0 ps at FF on 74 scan inputs of the register port in top route 4, whose capture clocks came late on the
+``clk`` tree. After the top's tree stage and its two ECOs, hold is +5.8 ps at FF, +14.0 ps at TT and
++25.1 ps at SS (top route 6 after its second ECO).
 
 SLVT cells are at most 25% of the cells at each level, and LVT is unrestricted. The final databases hold
-0.3% (bank route 4) and 17.6% (top route 4). The cell budgets are 20,000 a bank and 12,000 at the top,
+0.3% (bank route 4) and 18.1% (top route 6 after its second ECO). The cell budgets are 20,000 a bank and 12,000 at the top,
 172,000 in all, with a sign-off ceiling of twice each. Synthesis gave 20,570 a bank (bank route 4) and
 17,636 at the top (top route 4), and sign-off counts 175,924 logic cells over both levels (top route 4).

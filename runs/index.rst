@@ -209,6 +209,16 @@ cause of each change.
      - 0 (router)
      - 68,826 die, 3,015 cells
      - top_route_6
+   * - top route 6 after its second ECO
+     - 2c49dd7
+     - GDS, full sign-off: SIGNOFF OPEN (IR, 'tool:')
+     - +6.0
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 68,826 die, 3,018 cells
+     - top_eco_2
    * - power of both levels from sign-off's workloads
      - 
      - sign-off power

@@ -7,7 +7,7 @@ level (`ldq_top`) holds the port router and bank arbiters, the violation merge, 
 and a register port with mode bits and event counters. Each bank keeps its load fields in four
 `fakeregfile_32x46` macros a way, 64 macros in all.
 
-![ldq_top after routing (top route 6 after its ECO)](runs/ldq_top_final.png)
+![ldq_top after routing (top route 6 after its second ECO)](runs/ldq_top_final.png)
 
 **Release 1.0 is commit 328e1f8, and the design is not signed off as a whole.** `ldq_bank` is: its
 sign-off run ends in SIGNOFF PASS (30 checks). The top, built on that bank through a detailed route that
@@ -17,19 +17,20 @@ sign-off analysis draws each bank's current; each miss is listed in `signoff/pen
 `make signoff` run and its results line by line are in runs/release_1_0; its figures equal those of
 bank_route_4 and top_route_4, which it rebuilt exactly. Bench figures come from sign-off's bench in that run.
 
-After the release, main builds the top's clock tree anew and repairs the routed top by a scripted ECO
-(top route 6, runs/top_route_6). The tree builder lays the branch points of every subtree along the spine
-across the wrong axis, so the tree stage keeps its topology and places it again by the clock pins that it
-serves, with repeaters on far loads and each group of registers padded to the latest. Route 6 after its
-ECO passes sign-off's clocks (register clock pins at most 24.0 ps at TT, port skew 44.2 ps at SS),
-electrical, setup (+0.4 ps at SS), routing, lvs and equivalence, and the project's clock report passes at
-every corner (worst tree pin 45.2 ps at SS). It misses hold at FF by 3.1 ps on one scan input, and IR drop
-stays open as a fault of the sign-off analysis. Before the ECO, the same route also passed drc, the
-gate-level simulations and the structure, grid, crossing, macro, power and constraint checks
-(runs/top_route_6); after it, sign-off ran on every check but drc, grid, macros, power, IR and those
-below, and each passed except hold. The RTL, bench, coverage, mutant and planted-fault checks were not run on
-route 6; the RTL is unchanged since release 1.0, where they pass. These figures come from commit
-c3e2e71, and the top is not signed off.
+After the release, main builds the top's clock tree anew and repairs the routed top by two scripted ECO
+stages (top route 6, runs/top_route_6 and runs/top_eco_2). The tree builder lays the branch points of
+every subtree along the spine across the wrong axis, so the tree stage keeps its topology and places it
+again by the clock pins that it serves, with repeaters on far loads and each group of registers padded to
+the latest. The first ECO mends clock pin slew, hold and setup through the views; the second puts a
+repeater on the bank input nets that flat timing finds short of setup, repairs hold at 8 ps of margin, and
+routes the design again on the first ECO's guides. After both, sign-off of the top passes every check
+except IR drop, which stays open as a fault of the sign-off analysis ('tool:' in `signoff/pending`): setup
++6.0 ps at SS, hold +5.8 ps at FF, clocks, electrical, routing, drc, lvs, equivalence, the gate-level
+simulations, levels and the planted faults (29 checks). The top's verdict is therefore SIGNOFF OPEN,
+not PASS. The project's own checks pass on both final databases (clock report at every corner, scan shift through all
+40 chains, four-state reset simulation, floorplan, SLVT share, macros, IR at the bank pins) except flat
+timing, which reads -15.8 ps of setup at SS on one insert path into `u_bank7`. These figures come from
+commit 2c49dd7.
 
 **RTL freeze: commit 8cecca1.** Both levels' RTL has not changed since then. From here an RTL change
 needs a reason from a report, a review finding or a failing test, and `make ci` runs sign-off's
@@ -50,15 +51,15 @@ coverage check at both levels.
 | Bank DRC, LVS, routing | clean | 0 router violations; signoff drc and lvs pass | bank_route_4 |
 | Bank clock tree | 60 ps slew at every tree pin | worst 41.4 ps at TT, 56.8 ps at SS | bank_route_4 |
 | Bank scan | four chains, at most 600 flops | 537, 537, 537, 535; shift simulation on the final database passes | bank_route_4 |
-| Top sign-off | SIGNOFF PASS | route 6 after its ECO: hold at FF open (pending), every other check run passes (drc, grid, macros, power and IR not run after it); before the ECO drc and the rest pass and IR is open ('tool:'); full run of release 1.0: SIGNOFF OPEN, 27 passed | top_route_6, release_1_0 |
-| Top setup at SS with OCV | slack >= 0 | +0.4 ps (+21.6 ps before the ECO) | top_route_6 |
-| Top hold at SS and FF | slack >= 0 | -3.1 ps at FF (1 endpoint, a scan input), +2.9 ps at TT, +7.8 ps at SS | top_route_6 |
-| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,115 logic cells on the final database | top_route_6 |
-| Top SLVT share | at most 25% of cells | 18.1% on the final database | top_route_6 |
-| Top DRC, LVS, routing | clean | 0 router violations (19 passes in the route, 15 in the ECO's route); signoff routing and lvs pass, drc passes before the ECO and was not run after it | top_route_6 |
-| Top clock tree | 60 ps slew at every tree pin | own report: 0 of 2,708 tree pins over at SS, TT and FF (worst 45.2 ps at SS); sign-off: register clock pins 24.0 ps at TT, port skew 44.2, 36.0 and 30.5 ps at SS, TT and FF (limit 62.5) | top_route_6 |
-| Top static IR drop | 1.5% (its share of 2%) | sign-off 3.10% VDD, 2.83% VSS at the banks, which it draws at the middle of their pin straps (pending, 'tool:'); own check `make top-ir` 1.07% and 1.14% at the bank pins (top route 6 before the ECO, as in route 4); sign-off at the top's cells 1.11% and 0.88% (top route 4) | top_route_6, top_route_4 |
-| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation through all 40 chains passes on the final database | top_route_6 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN after the second ECO: 29 checks pass, IR open (pending, 'tool:'); full run of release 1.0: SIGNOFF OPEN, 27 passed | top_eco_2, release_1_0 |
+| Top setup at SS with OCV | slack >= 0 | +6.0 ps (+153.5 at TT, +230.5 at FF), TNS 0; flat timing -15.8 ps on one path into `u_bank7` | top_eco_2 |
+| Top hold at SS and FF | slack >= 0 | +5.8 ps at FF, +14.0 ps at TT, +25.1 ps at SS; flat timing +5.8 ps at FF | top_eco_2 |
+| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,152 logic cells on the final database | top_eco_2 |
+| Top SLVT share | at most 25% of cells | 18.1% on the final database | top_eco_2 |
+| Top DRC, LVS, routing | clean | 0 router violations (19 passes in the route, 15 and 11 in the ECOs' routes); signoff drc, lvs and routing pass | top_eco_2 |
+| Top clock tree | 60 ps slew at every tree pin | own report: 0 of 2,708 tree pins over at SS, TT and FF (worst 44.0, 33.8 and 30.3 ps); sign-off: register clock pins 23.3 ps at TT, port skew 44.4 ps (limit 62.5) | top_eco_2 |
+| Top static IR drop | 1.5% (its share of 2%) | sign-off 3.10% VDD, 2.83% VSS at the banks, which it draws at the middle of their pin straps (pending, 'tool:'); own check `make top-ir` 1.07% and 1.14% at the bank pins; sign-off at the top's cells 1.11% and 0.88% (top route 4) | top_eco_2, top_route_4 |
+| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation through all 40 chains (19,036 flops) passes on the final database | top_eco_2 |
 | Channels between banks | at most 10 um | 8.64 um | top_place_1 |
 | Spine | at least 20 um | 24.3 um, set by routing; die 495.936 x 138.78 um | top_place_2 |
 | M7 reservation | a third of the tracks | 2,592 of 7,749 tracks (33.45%) blocked, evenly spread | check-top-floorplan |
@@ -73,32 +74,43 @@ coverage check at both levels.
 ## Open items and known weaknesses
 
 - The top's open sign-off items are listed in `signoff/pending` with their figures.
+- `make signoff` from an empty `build/` has not been run end to end on this commit. A fresh clone of
+  commit ced0f27, whose flow equals this one up to the first ECO, was built from an empty `build/`: the
+  bank's databases from synthesis to the final one came out byte-identical to those in the figures above
+  (its SPEF and GDS differ only in their time stamps), and its sign-off ended in SIGNOFF PASS after 75 min.
+  The top's stages through the tree were byte-identical, its global route equal in content with objects in
+  another order, and its detailed route byte-identical again (1 h 12 min on 12 threads). The ECO stages were not rebuilt there.
 - The tree stage's estimate takes the clock wires on M5, and the routed ones run largely on M2 to M4 with
   a via stack at each pin. One branch net of ten leaf buffers read 57.7 ps there and 99.2 ps at SS after
   extraction, and only the ECO brought it under the limit. Route 5 and the repair of the built tree that
   did not converge are in runs/top_route_5.
-- The ECO stage routes the whole design again from new guides (1 h 35 min on 12 threads beside other
-  runs). Routing only the changed nets left about 500 violations against wires of nets without guides
-  (runs/top_route_6). The whole route moved setup at SS from +21.6 to +0.4 ps and left one hold miss of
-  3.1 ps at FF, because the ECO's repairs were judged on the route before it.
-- Hold at TT has 2.9 ps to spare, and setup at SS 0.4 ps.
+- Both ECO stages route the whole design again: the first from new guides (1 h 35 min on 12 threads
+  beside other runs), the second on the first one's guides with new guides only for its 90 changed nets
+  (1 h 20 min). Routing only the changed nets around the wires kept did not converge: about 500 violations
+  after three passes with 114 nets (runs/top_route_6), and 16,179 and 6,518 after the first pass with 1,711
+  and 341 nets (runs/top_eco_2). The cause was not found.
+- Setup at SS has 6.0 ps to spare and hold at FF 5.8 ps. Each ECO's full route moves the timing: the first
+  took setup at SS from +21.6 to +0.4 ps.
 - The IR row is open as a fault of the sign-off analysis ('tool:' in `signoff/pending`): it ties each
   bank's 75 mA to the middle of the bank's M5 pin straps, where the bank's current enters them along
   their length. The project's own check, `make top-ir`, stands in for it at the bank pins and reads 1.07%
-  and 1.14% in route 6 before the ECO (not run after it). It uses default activity, so at the top's own cells it reads 1.38%
-  and 1.52% there and does not judge them; sign-off, with the workload's activity, reads 1.11% and 0.88% at those cells. The
+  and 1.14% after the second ECO. It uses default activity, so at the top's own cells it reads 1.39%
+  and 1.53% there and does not judge them; sign-off, with the workload's activity, reads 1.11% and 0.88% at those cells. The
   specification's drop budget by layer was set before the banks' current was counted.
 - Signal nets are held to 24 loads after the tree since route 5, which cleared the 149 pins over the slew
   limit of route 4; sign-off's electrical check passes in route 6.
 - Each bank's own multiplexers were held beside their banks in one trial and made the wiring worse
   (runs/top_route_4), so the placer keeps them between the ports and the banks.
-- Flat timing of top route 6 after its ECO reads setup -17.3 ps at SS on three paths into the banks,
-  where sign-off through the bank's views reads +0.4 ps (before the ECO -37.0 ps on seven paths, where an
-  `INVx1` drove the long wire to `u_bank7`'s pin and the bank's first hold buffer saw that slow edge).
-  The ECO repairs setup through the views and does not aim at these paths. At FF flat timing finds the
-  same hold miss as sign-off.
+- The bank's views are written at an ideal input slew, so a slow edge at a bank input costs setup that only
+  flat timing shows: an `INVx1` driving 15.7 fF to `u_bank7` put 218 ps on the pin, and the path read
+  +41.7 ps through the views and -17.3 ps flat. Of the 1,360 bank inputs, 623 see more than 60 ps at SS.
+  The second ECO puts a repeater on each such net on a flat setup path within 10 ps (seven nets), which
+  cleared those paths, but its full route took a neighbouring bit, `_22262_` to `ins_tag[20]`, from over
+  +10 ps to -15.8 ps, the one flat miss left. The margin of 10 ps is too small for the route's shift on
+  these wires; a wider margin, or repeaters on every slow bank input before the route, is the next step.
 - The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing
-  at the top may lose inside a bank. Flat timing of route 6 shows no hold miss inside a bank.
+  at the top may lose inside a bank. Flat timing after the second ECO shows no hold miss inside a bank
+  (+6.1 ps at worst at FF).
 - The scan shift simulation's expected stream comes from the chains that it traces in the netlist it
   simulates, so a link that is wrong in that netlist in the same way in both is not caught, and chain
   count, lengths and order are not compared with the scan plan. A planted inverted link
@@ -146,7 +158,7 @@ calls it.
 | `make tb` | both benches, every run |
 | `make model`, `make model-test` | the Murphi models (outside CI, a few minutes), the Python model's tests |
 | `make bank-synth`, `bank-floorplan`, `bank-place`, `bank-views` | the bank's stages, each saved in `build/bank/` |
-| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-final` | the top's stages, each saved in `build/top/` |
+| `make top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-global-route`, `top-route`, `top-eco`, `top-eco2`, `top-final` | the top's stages, each saved in `build/top/` |
 | `make check-floorplan`, `check-top-floorplan`, `check-macros` | the project's floorplan, scan and macro checks |
 | `make bank-cts`, `bank-route`, `bank-final`, `bank-views`, `bank-clock-report` | the bank's back end, its timing views and clock report |
 | `make xprop`, `scan-sim-bank`, `scan-sim-top`, `scan-sim-bank-planted`, `scan-sim-top-planted` | four-state reset simulation, scan shift simulation through every chain, and the same with a planted inverted link, which must fail exactly its chain |
@@ -159,7 +171,10 @@ calls it.
 `make top-global-route` stops at global route, where each change of the top is judged, and `make top-route`
 runs the detailed router on 12 threads (1 h 15 min for top route 6). `make top-eco` extracts the routed
 top and, where a clock pin, hold or setup misses its target, repairs it and routes the design again from
-new guides (about as long again); a route that meets every target passes through unchanged. A top built in another work area,
+new guides (about as long again); a route that meets every target passes through unchanged. `make top-eco2`
+extracts that result again and runs flat timing at SS: each top net into a bank on a setup path within
+10 ps there gets a repeater, then hold and setup are repaired through the views, and the design is routed
+again on the first ECO's guides, with new guides only for the changed nets. A top built in another work area,
 or on an earlier bank, is judged by pointing sign-off's variables at it, as top route 2 was:
 `signoff run signoff/ldq_top.toml -D top_results=... -D bank_views=... -D bank_gds=...`.
 
