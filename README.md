@@ -79,7 +79,8 @@ coverage check at both levels.
   bank's databases from synthesis to the final one came out byte-identical to those in the figures above
   (its SPEF and GDS differ only in their time stamps), and its sign-off ended in SIGNOFF PASS after 75 min.
   The top's stages through the tree were byte-identical, its global route equal in content with objects in
-  another order, and its detailed route byte-identical again (1 h 12 min on 12 threads). The ECO stages were not rebuilt there.
+  another order, and its detailed route and the first ECO's database byte-identical again (1 h 12 min and
+  1 h 30 min on 12 threads). The second ECO and the final stage were not rebuilt there.
 - The tree stage's estimate takes the clock wires on M5, and the routed ones run largely on M2 to M4 with
   a via stack at each pin. One branch net of ten leaf buffers read 57.7 ps there and 99.2 ps at SS after
   extraction, and only the ECO brought it under the limit. Route 5 and the repair of the built tree that
