@@ -162,10 +162,13 @@ top-eco: top-route
 	fi
 
 # Second ECO on the first one's extraction, with flat timing at SS. Each top net into a bank on a
-# setup path within 10 ps in flat timing gets a repeater where its bank inputs are over 60 ps,
+# setup path within 40 ps in flat timing gets a repeater where its bank inputs are over 60 ps,
 # then hold repair at 8 ps and setup repair at 5 ps. The changed nets get new guides, every other
-# net keeps the first ECO's, and the whole top is routed again.
-TOP_ECO2_SETTINGS = TOP_ECO_BANK_SLEW=60 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=5
+# net keeps the first ECO's, and the whole top is routed again. The margin of 40 ps covers the
+# shift that the full route gives nets without a repeater: a bank input net at +10 ps or more
+# before the route read -15.8 ps after it with a margin of 10 ps (runs/top_eco_2).
+TOP_ECO2_FLAT_MARGIN := 40
+TOP_ECO2_SETTINGS = TOP_ECO_BANK_SLEW=60 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=5 TOP_ECO2_FLAT_MARGIN=$(TOP_ECO2_FLAT_MARGIN)
 TOP_ECO2_FLAT := $(TOP_SAVE)/eco2_flat
 top-eco2: top-eco
 	@if $(TOP_STAMP) check $(TOP_SAVE)/eco2.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO2_SETTINGS)" -- $(TOP_ECO2_INPUTS); then \
@@ -178,7 +181,7 @@ top-eco2: top-eco
 	  { $(MAKE) --no-print-directory flat-timing FLAT_OUT=$(TOP_ECO2_FLAT) FLAT_CORNERS=SS FLAT_ENFORCE=0 \
 	      FLAT_TOP_NETLIST=$(TOP_RESULTS)/5_5_eco2_in.v FLAT_TOP_SPEF=$(TOP_RESULTS)/5_5_eco2_in.spef \
 	      FLAT_SIGNOFF_JSON=$(TOP_ECO2_FLAT)/none FLAT_BANK_DRIVERS=$(TOP_ECO2_FLAT)/drivers.txt \
-	      FLAT_BANK_DRIVERS_MARGIN=10 && test -f $(TOP_ECO2_FLAT)/drivers.txt; } && \
+	      FLAT_BANK_DRIVERS_MARGIN=$(TOP_ECO2_FLAT_MARGIN) && test -f $(TOP_ECO2_FLAT)/drivers.txt; } && \
 	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO2_SETTINGS) \
 	    TOP_ECO_BANK_DRIVERS=$(abspath $(TOP_ECO2_FLAT))/drivers.txt \
 	    run RUN_SCRIPT=$(CURDIR)/flow/top/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2 && \

@@ -243,7 +243,7 @@ lassign [report_check min "hold"] hold_wns hold_tns hold_count
 
 # Top drivers of bank inputs on setup paths under the margin, for the ECO
 # The bank's views are written at an ideal input slew, so a slow edge at a bank input costs
-# flat slack that the views do not show. The ECO sizes up the top cells driving such inputs.
+# flat slack that the views do not show. The ECO puts repeaters on the nets of the top cells listed.
 if {[info exists ::env(FLAT_BANK_DRIVERS)] && $::env(FLAT_BANK_DRIVERS) ne ""} {
   set margin [setting FLAT_BANK_DRIVERS_MARGIN]
   set drivers [dict create]
