@@ -163,12 +163,14 @@ top-eco: top-route
 
 # Second ECO on the first one's extraction, with flat timing at SS. Each top net into a bank on a
 # setup path within 40 ps in flat timing gets a repeater where its bank inputs are over 60 ps,
-# then hold repair at 8 ps and setup repair at 5 ps. The changed nets get new guides, every other
-# net keeps the first ECO's, and the whole top is routed again. The margin of 40 ps covers the
-# shift that the full route gives nets without a repeater: a bank input net at +10 ps or more
-# before the route read -15.8 ps after it with a margin of 10 ps (runs/top_eco_2).
+# then setup repair through the views at 25 ps and hold repair at 8 ps. The changed nets get new
+# guides, every other net keeps the first ECO's, and the whole top is routed again. The margin of
+# 40 ps covers the shift that the full route gives nets without a repeater: a bank input net at
+# +10 ps or more before the route read -15.8 ps after it with a margin of 10 ps (runs/top_eco_2).
+# The setup margin of 25 ps covers flat timing reading about 11 ps below the views on the insert
+# paths into u_bank7 and the route taking about 6 ps from the ECO's own figure (runs/top_eco_3).
 TOP_ECO2_FLAT_MARGIN := 40
-TOP_ECO2_SETTINGS = TOP_ECO_BANK_SLEW=60 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=5 TOP_ECO2_FLAT_MARGIN=$(TOP_ECO2_FLAT_MARGIN)
+TOP_ECO2_SETTINGS = TOP_ECO_BANK_SLEW=60 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=25 TOP_ECO2_FLAT_MARGIN=$(TOP_ECO2_FLAT_MARGIN)
 TOP_ECO2_FLAT := $(TOP_SAVE)/eco2_flat
 top-eco2: top-eco
 	@if $(TOP_STAMP) check $(TOP_SAVE)/eco2.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO2_SETTINGS)" -- $(TOP_ECO2_INPUTS); then \

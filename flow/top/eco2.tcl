@@ -103,8 +103,12 @@ utl::info FLW 943 "eco2: $listed bank input drivers listed, $repeaters repeaters
 eco_report "after bank repeaters"
 
 # Data paths
-repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+# Setup is repaired through the views with a margin that covers what flat timing loses against them
+# inside the banks and what the full route moves, and hold after it, since hold repair keeps the
+# setup slack that it finds.
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -verbose
+eco_report "after setup repair"
+repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 eco_report "after repair"
 
 # Placement of new and resized cells only
