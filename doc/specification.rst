@@ -1033,14 +1033,17 @@ slew, and each input holds a single setup value, so the time that a slow edge ad
 missing from the top's timing through the views. For example, an ``INVx1`` at the top drove 15.7 fF of
 wire to ``u_bank7/ins_tag[18]`` and put 218 ps on the pin, where the bank's first hold buffer then took
 89 ps. The path read +41.7 ps through the views and -17.3 ps flat (top route 6 after its first ECO). The
-top's second ECO therefore takes the bank inputs to repair from flat timing at SS, and puts a repeater
-halfway along each of those nets whose pins see more than 60 ps. After it, flat timing reads -15.8 ps on
-one insert path, and sign-off through the views +6.0 ps (top route 6 after its second ECO).
+top's second ECO therefore takes the bank inputs to repair from flat timing at SS, within 40 ps of
+setup, and puts a repeater halfway along each of those nets whose pins see more than 60 ps; it then
+repairs setup through the views at 25 ps of margin. After it, flat timing reads -4.9 ps on one insert
+path into ``u_bank7``, and sign-off through the views +4.3 ps (top route 6 after its second ECO, run B).
+On that path flat timing reads more than 26 ps below the views, so the split between the top and the
+bank still has no margin left at that bank.
 
 Hold is met inside the bank at every corner, with +5.3 ps at FF (bank route 4). At the top, hold read
 -22.0 ps at FF on 74 scan inputs of the register port in top route 4, whose capture clocks came late on the
-``clk`` tree. After the top's tree stage and its two ECOs, hold is +5.8 ps at FF, +14.0 ps at TT and
-+25.1 ps at SS (top route 6 after its second ECO).
+``clk`` tree. After the top's tree stage and its two ECOs, hold is +7.0 ps at FF, +13.6 ps at TT and
++24.6 ps at SS (top route 6 after its second ECO, run B).
 
 SLVT cells are at most 25% of the cells at each level, and LVT is unrestricted. The final databases hold
 0.3% (bank route 4) and 18.1% (top route 6 after its second ECO). The cell budgets are 20,000 a bank and 12,000 at the top,

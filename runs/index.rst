@@ -219,6 +219,26 @@ cause of each change.
      - 0 (router), 0 (deck)
      - 68,826 die, 3,018 cells
      - top_eco_2
+   * - top route 6, second ECO run A: repeater margin 40 ps
+     - 6f3c06a
+     - GDS, full sign-off: SIGNOFF OPEN (IR, 'tool:')
+     - +1.6
+     - 0
+     - +6.4 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 68,826 die, 3,022 cells
+     - top_eco_3
+   * - top route 6, second ECO run B: setup margin 25 ps
+     - 6aa4fcb
+     - GDS, full sign-off: SIGNOFF OPEN (IR, 'tool:')
+     - +4.3
+     - 0
+     - +7.0 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 68,826 die, 3,022 cells
+     - top_eco_3
    * - power of both levels from sign-off's workloads
      - 
      - sign-off power
