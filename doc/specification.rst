@@ -1037,7 +1037,7 @@ top's second ECO therefore takes the bank inputs to repair from flat timing at S
 setup, and puts a repeater halfway along each of those nets whose pins see more than 60 ps; it then
 repairs setup through the views at 25 ps of margin. After it, flat timing reads -4.9 ps on one insert
 path into ``u_bank7``, and sign-off through the views +4.3 ps (top route 6 after its second ECO, run B).
-On that path flat timing reads more than 26 ps below the views, so the split between the top and the
+On that path the views read +16.5 ps and flat timing -4.9 ps, so the split between the top and the
 bank still has no margin left at that bank.
 
 Hold is met inside the bank at every corner, with +5.3 ps at FF (bank route 4). At the top, hold read

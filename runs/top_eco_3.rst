@@ -79,10 +79,12 @@ SIGNOFF OPEN, 30 checks passed and only IR open ('tool:'). Flat timing:
    flat_timing: FF setup WNS 224.2 ps TNS 0.0 ps 0 violating, hold WNS 6.1 ps TNS 0.0 ps 0 violating
    flat_timing: FF signoff setup WNS 224.2 ps, hold WNS 7.0 ps
 
-The miss left is ``stage2_mask[6]`` of ``u_bank7`` from the same skid register, which the setup repair
-did not touch, since through the views it had more than the 21.4 ps that the repair reached. On it the
-repeater takes 61.9 ps and the bank's first hold buffer 50.7 ps in flat timing, so flat timing reads this
-path more than 26 ps below the views.
+The miss left is ``stage2_mask[6]`` of ``u_bank7`` from the same skid register, through
+``u_bank7/ins_mask[6]``. The setup repair left it alone, since through the views it had more than the
+21.4 ps that the repair reached. On the final database, timed as the ECO times it (views and the final
+SPEF at SS), the path reads +16.5 ps to the bank pin, where flat timing reads -4.9 ps to the register: a
+gap of 21.4 ps on this path, against about 11 ps on the paths of run A. In flat timing the repeater takes
+61.9 ps and the bank's first hold buffer 50.7 ps.
 
 .. list-table:: Route 6 after its second ECO: runs/top_eco_2 and runs A and B
    :header-rows: 1

@@ -114,8 +114,8 @@ coverage check at both levels.
   The second ECO puts a repeater on each such net on a flat setup path within 40 ps (41 nets) and repairs
   setup through the views at 25 ps of margin. Flat timing went from -15.8 ps (margin 10 ps, runs/top_eco_2)
   to -9.7 ps (margin 40 ps) and -4.9 ps with the setup margin (one path, `u_bank7/u_insert/stage2_mask[6]`,
-  runs/top_eco_3). On that path flat timing reads more than 26 ps below the views, so a margin through the
-  views does not reach it. A repair that takes its paths and amounts from flat timing, or views written
+  runs/top_eco_3). On that path the views read +16.5 ps and flat timing -4.9 ps, so a margin through the
+  views of 25 ps, which the repair could not reach everywhere, does not reach it. A repair that takes its paths and amounts from flat timing, or views written
   with the slew that the top's wires put on the bank's inputs, would close it at its cause.
 - The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing
   at the top may lose inside a bank. Flat timing after the second ECO shows no hold miss inside a bank
