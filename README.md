@@ -87,7 +87,7 @@ coverage check at both levels.
   a via stack at each pin. One branch net of ten leaf buffers read 57.7 ps there and 99.2 ps at SS after
   extraction, and only the ECO brought it under the limit. Route 5 and the repair of the built tree that
   did not converge are in runs/top_route_5.
-- Both ECO stages route the whole design again: the first from new guides (1 h 30 to 1 h 35 min on 12
+- Both ECO stages route the whole design again: the first from new guides (1 h 28 min to 1 h 35 min on 12
   threads), the second on the first one's guides with new guides only for its 253 changed nets (47 min).
   Routing only the changed nets, with guides for those nets alone, around the wires kept did not converge:
   about 500 violations after three passes with 114 nets (runs/top_route_6), and 16,179 and 6,518 after the
