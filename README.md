@@ -80,8 +80,8 @@ coverage check at both levels.
   `build/` was empty at commit ced0f27, where make built the bank and its sign-off (SIGNOFF PASS, 75 min),
   the top through global route, its detailed route and its first ECO, each database byte-identical to the
   work area of the earlier figures (the global route equal in content, with objects in another order).
-  `make signoff` then ran in the same work area on commit 6aa4fcb: it kept every stage through the first
-  ECO by its input stamps and built the second ECO, the final stage, sign-off of both levels, the project's
+  `make signoff` then ran in the same work area on commit 6f3c06a and again on 6aa4fcb: each kept every
+  stage through the first ECO by its input stamps and built the second ECO, the final stage, sign-off of both levels, the project's
   own checks and the hand-off.
 - The tree stage's estimate takes the clock wires on M5, and the routed ones run largely on M2 to M4 with
   a via stack at each pin. One branch net of ten leaf buffers read 57.7 ps there and 99.2 ps at SS after
@@ -114,9 +114,10 @@ coverage check at both levels.
   The second ECO puts a repeater on each such net on a flat setup path within 40 ps (41 nets) and repairs
   setup through the views at 25 ps of margin. Flat timing went from -15.8 ps (margin 10 ps, runs/top_eco_2)
   to -9.7 ps (margin 40 ps) and -4.9 ps with the setup margin (one path, `u_bank7/u_insert/stage2_mask[6]`,
-  runs/top_eco_3). On that path the views read +16.5 ps and flat timing -4.9 ps, so a margin through the
-  views of 25 ps, which the repair could not reach everywhere, does not reach it. A repair that takes its paths and amounts from flat timing, or views written
-  with the slew that the top's wires put on the bank's inputs, would close it at its cause.
+  runs/top_eco_3). On that path the views read +16.5 ps and flat timing -4.9 ps: a margin through the views would have
+  to exceed that gap of 21.4 ps on every such path, and with 25 ps asked the repair reached +21.4 ps. A
+  repair that takes its paths and amounts from flat timing, or views written with the slew that the top's
+  wires put on the bank's inputs, would close it at its cause.
 - The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing
   at the top may lose inside a bank. Flat timing after the second ECO shows no hold miss inside a bank
   (+6.1 ps at worst at FF).
