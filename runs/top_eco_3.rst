@@ -159,7 +159,11 @@ Beside run A, the same ECO was routed in one session with every unchanged net's 
 guides of all nets in place (a scratch copy of the stage, not in the flow, 3 threads). It converged in
 7 passes (1584, 561, 521, 54, 9, 9, 0) with 4 h 39 min of processor time, against 8 h 39 min for the
 full route of run A. Its extraction, however, left two drivers partly annotated, which flat timing
-refuses, and the cause was not looked into. Routing only the changed nets around the wires kept, as the
+refuses: ``_15476_/Y`` and ``place8067/Y``, both into ``_29292_`` (``OR3x1``), whose inputs A and B the
+setup repair had swapped (the one pin swap of that ECO; run B made 16). The stage finds the nets to route
+again by their pin counts and by new, resized or moved cells, so a pin swap escapes it. Where every wire is
+removed, as in the stage, the router connects the swapped pins from the guides, and sign-off's routing and
+lvs checks pass; a route that keeps the unchanged wires leaves the old wires on the swapped pins. Routing only the changed nets around the wires kept, as the
 guides of those nets alone, had not converged (runs/top_eco_2).
 
 Guard on a bad input

@@ -93,8 +93,9 @@ coverage check at both levels.
   about 500 violations after three passes with 114 nets (runs/top_route_6), and 16,179 and 6,518 after the
   first pass with 1,711 and 341 nets (runs/top_eco_2). A trial that kept every unchanged wire and gave the
   router the guides of all nets, in the session of the ECO, converged in 7 passes with half the processor
-  time of a full route, but its extraction left two drivers partly annotated, which was not looked into
-  (runs/top_eco_3).
+  time of a full route, but its extraction left the two nets of a pin swap partly annotated: the stage
+  finds the nets to route again by pin counts and by new, resized or moved cells, and a pin swap of the
+  setup repair escapes it, which is harmless only because the stage removes every wire (runs/top_eco_3).
 - Setup at SS has 4.3 ps to spare through the views and hold at FF 7.0 ps. Each ECO's full route moves the
   timing: the first took setup at SS from +21.6 to +0.4 ps, and the second from the ECO's own +21.4 ps to
   +4.3 ps at sign-off.
