@@ -152,6 +152,25 @@ Open
 - IR drop at sign-off stays 'tool:' (3.10% and 2.83%), as on sign-off 1.6d before; tried again on the
   database of runs/top_eco_2 at the start of this work, with the same figures.
 
+A trial at a setup margin of 40 ps
+----------------------------------
+
+The stage of run B was run once more with a setup margin of 40 ps, in a scratch work area on the same
+first ECO's database and driver list, and routed on 6 threads (not the flow's 12, so not a result of the
+flow). The repair resized 138 cells (103 VT swaps), swapped 24 pin pairs and cloned one gate, and read
++20.6 ps through the views: 197 changed cells and 453 nets with new guides. The route converged in 15
+passes (1 h 18 min). Flat timing of its extraction, without the final stage:
+
+.. code-block:: text
+
+   flat_timing: SS setup WNS -49.5 ps TNS -553.5 ps 34 violating, hold WNS 22.1 ps TNS 0.0 ps 0 violating
+   flat_timing: FF setup WNS 217.8 ps TNS 0.0 ps 0 violating, hold WNS 6.1 ps TNS 0.0 ps 0 violating
+
+On the worst path, the same as in run B, ``_19973_`` (``AOI21x1``) took 79.6 ps where it took 36.6 ps
+in run B: the repair had hung the cloned gate (``clone12688``, ``AO221x1``) on its output net. The ECO
+times a new net without parasitics until the final extraction, so it did not see the clone's wire. A
+wider margin through the views is therefore not the way on; the 25 ps of run B stand.
+
 A route that keeps the unchanged wires
 --------------------------------------
 
