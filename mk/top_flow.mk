@@ -3,6 +3,7 @@
 TOP_SAVE := $(BUILD)/top
 TOP_RESULTS := $(TOP_SAVE)/results/asap7/ldq_top/base
 TOP_REPORTS := $(TOP_SAVE)/reports/asap7/ldq_top/base
+TOP_LOGS := $(TOP_SAVE)/logs/asap7/ldq_top/base
 TOP_STAMP := python3 flow/common/stamp.py
 
 TOP_RTL ?= $(addprefix rtl/,ldq_top.sv ldq_router.sv ldq_insert_skid.sv ldq_check_queue.sv ldq_head_order.sv \
@@ -47,10 +48,10 @@ TOP_GLOBAL_ROUTE_INPUTS = $(TOP_SAVE)/cts.stamp flow/top/global_route_pre.tcl
 TOP_ROUTE_INPUTS = $(TOP_SAVE)/global_route.stamp flow/top/backend.mk
 # The detailed router runs alone on the machine and repeats itself exactly at a fixed thread count.
 TOP_ROUTE_THREADS := 12
-TOP_ECO_INPUTS = $(TOP_SAVE)/route.stamp flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/eco_route.tcl \
+TOP_ECO_INPUTS = $(TOP_SAVE)/route.stamp flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/eco_route.tcl flow/top/eco_free_nets.tcl \
 	flow/top/global_route_pre.tcl flow/common/clock_tree.tcl
 TOP_ECO2_INPUTS = $(TOP_SAVE)/eco.stamp flow/top/eco2.tcl flow/top/eco2_extract.tcl \
-	flow/top/eco2_route.tcl flow/top/global_route_pre.tcl scripts/flat_timing.tcl mk/flat.mk constraints/ldq_top_func.sdc \
+	flow/top/eco2_route.tcl flow/top/eco_free_nets.tcl flow/top/global_route_pre.tcl scripts/flat_timing.tcl mk/flat.mk constraints/ldq_top_func.sdc \
 	$(BUILD)/bank/final.v $(BUILD)/bank/final.spef
 TOP_FINAL_INPUTS = $(TOP_SAVE)/eco2.stamp flow/top/fill_pre.tcl flow/top/final_report_pre.tcl $(TOP_BANK_GDS)
 
@@ -141,10 +142,30 @@ top-route: top-global-route
 	  $(TOP_STAMP) write $(TOP_SAVE)/route.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS)" -- $(TOP_ROUTE_INPUTS); \
 	fi
 
+# Detailed route of an ECO stage, $(1) its script and $(2) its log stem, with $(3) as settings. The
+# router can stop with DRT-1231 (a pin without an access point) on a net whose wires the ECO kept:
+# the pins that it names are then listed in $(2)_free_pins.txt and the route runs again from the
+# same placed database with those nets' wires removed as well, up to TOP_ECO_ROUTE_ATTEMPTS times.
+# Any other failure ends the stage.
+TOP_ECO_ROUTE_ATTEMPTS := 4
+define top_eco_route
+{ free=$(abspath $(TOP_RESULTS))/$(2)_free_pins.txt; rm -f $$free; attempt=1; \
+  while ! $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(3) TOP_ECO_FREE_PINS=$$free run RUN_SCRIPT=$(CURDIR)/$(1) \
+      RUN_LOG_NAME_STEM=$(2)_$$attempt; do \
+    pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/$(2)_$$attempt.log); \
+    if [ -z "$$pins" ]; then echo "$(2): route attempt $$attempt failed without DRT-1231"; exit 1; fi; \
+    if [ $$attempt -ge $(TOP_ECO_ROUTE_ATTEMPTS) ]; then echo "$(2): DRT-1231 after $$attempt attempts"; exit 1; fi; \
+    echo "$$pins" >> $$free; echo "$(2): attempt $$attempt stopped with DRT-1231 on $$pins; routing again"; \
+    attempt=$$((attempt + 1)); \
+  done; \
+  echo "$(2): routed in attempt $$attempt"; }
+endef
+
 # ECO on the routed database from its extraction: clock buffers upsized or split where a clock pin
-# is over 57 ps at SS, then hold and setup repair with 5 ps of margin, legalisation of the changed
-# cells alone, and a detailed route from new guides.
-TOP_ECO_SETTINGS = TOP_ECO_CLOCK_SLEW=57 TOP_ECO_HOLD_MARGIN=5 TOP_ECO_SETUP_MARGIN=5 TOP_ECO_ROUTE=all
+# is over 57 ps at SS, then hold and setup repair with 5 ps of margin, and legalisation of the
+# changed cells alone. Every unchanged net keeps its wires and the changed nets are routed around
+# them (TOP_ECO_ROUTE = kept).
+TOP_ECO_SETTINGS = TOP_ECO_CLOCK_SLEW=57 TOP_ECO_HOLD_MARGIN=5 TOP_ECO_SETUP_MARGIN=5 TOP_ECO_ROUTE=kept
 top-eco: top-route
 	@if $(TOP_STAMP) check $(TOP_SAVE)/eco.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS)" -- $(TOP_ECO_INPUTS); then \
 	  echo "top-eco: inputs unchanged, $(TOP_SAVE)/eco.odb kept"; \
@@ -155,8 +176,7 @@ top-eco: top-route
 	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco && \
-	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_route.tcl \
-	    RUN_LOG_NAME_STEM=5_4_eco_route && \
+	  $(call top_eco_route,flow/top/eco_route.tcl,5_4_eco_route,$(TOP_ECO_SETTINGS)) && \
 	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_SAVE)/eco.odb && \
 	  $(TOP_STAMP) write $(TOP_SAVE)/eco.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS)" -- $(TOP_ECO_INPUTS); \
 	fi
@@ -164,15 +184,16 @@ top-eco: top-route
 # Second ECO on the first one's extraction, with flat timing at SS. Each top net into a bank on a
 # setup path within 40 ps in flat timing gets a repeater where its bank inputs are over 150 ps, then
 # setup repair at 25 ps, through the views and through output delays that make each listed bank
-# input read its flat slack, and hold repair at 8 ps. The changed nets get new guides, every other
-# net keeps the first ECO's, and the whole top is routed again. The margin of 40 ps covers the shift
-# that the full route gives nets without a repeater: a bank input net at +10 ps or more before the
+# input read its flat slack, and hold repair at 8 ps. The changed nets get new guides and are routed
+# around the wires kept (TOP_ECO_ROUTE = kept). The margin of 40 ps covers the shift that the full
+# route of the first ECO gave nets without a repeater: a bank input net at +10 ps or more before the
 # route read -15.8 ps after it with a margin of 10 ps (runs/top_eco_2). With repeaters from 60 ps
 # (runs/top_eco_3), the nets under 100 ps lost flat slack through the ECO on 16 of 22 and those over
 # 180 ps gained on 9 of 10; the views read up to 46 ps above flat timing at the bank inputs, which
 # the targets now carry (runs/top_eco_4).
 TOP_ECO2_FLAT_MARGIN := 40
-TOP_ECO2_SETTINGS = TOP_ECO_BANK_SLEW=150 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=25 TOP_ECO2_FLAT_MARGIN=$(TOP_ECO2_FLAT_MARGIN)
+TOP_ECO2_SETTINGS = TOP_ECO_BANK_SLEW=150 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=25 TOP_ECO2_FLAT_MARGIN=$(TOP_ECO2_FLAT_MARGIN) \
+	TOP_ECO_ROUTE=kept
 TOP_ECO2_FLAT := $(TOP_SAVE)/eco2_flat
 top-eco2: top-eco
 	@if $(TOP_STAMP) check $(TOP_SAVE)/eco2.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO2_SETTINGS)" -- $(TOP_ECO2_INPUTS); then \
@@ -190,8 +211,7 @@ top-eco2: top-eco
 	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO2_SETTINGS) \
 	    TOP_ECO_BANK_DRIVERS=$(abspath $(TOP_ECO2_FLAT))/drivers.txt TOP_ECO_BANK_PINS=$(abspath $(TOP_ECO2_FLAT))/pins.txt \
 	    run RUN_SCRIPT=$(CURDIR)/flow/top/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2 && \
-	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco2_route.tcl \
-	    RUN_LOG_NAME_STEM=5_5_eco2_route && \
+	  $(call top_eco_route,flow/top/eco2_route.tcl,5_5_eco2_route,$(TOP_ECO2_SETTINGS)) && \
 	  cp $(TOP_RESULTS)/5_5_eco2.odb $(TOP_SAVE)/eco2.odb && \
 	  $(TOP_STAMP) write $(TOP_SAVE)/eco2.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO2_SETTINGS)" -- $(TOP_ECO2_INPUTS); \
 	fi

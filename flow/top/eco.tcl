@@ -52,9 +52,20 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# Each net's set of pins, so that a pin swap or a moved load is caught as well as a new pin
+proc eco_net_terms {net} {
+  set terms {}
+  foreach term [$net getITerms] {
+    lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms "port/[$bterm getName]"
+  }
+  return [lsort $terms]
+}
 set pins_before [dict create]
 foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
+  dict set pins_before [$net getName] [eco_net_terms $net]
 }
 
 # Clock pins over the target
@@ -152,7 +163,7 @@ check_placement -verbose
 set nets {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_terms $net])} {
     dict set nets $name $net
   }
 }
@@ -178,33 +189,37 @@ dict for {name net} $nets {
 }
 utl::info FLW 933 "eco: [llength $changed] new or resized cells, [dict size $nets] nets to route again"
 
-# Global route of the whole design. With TOP_ECO_ROUTE = changed, only the changed nets keep their
-# guides, so the detailed router routes them alone around every other wire. On top route 6 that
-# left about 500 violations against wires of nets without guides after three passes, so the
-# default is all: every signal wire is removed and the whole design is routed again from the guides.
+# Guides
+# With TOP_ECO_ROUTE = kept, every unchanged net keeps its wires: the global router routes only the
+# nets without wires, around the wires kept, and writes the database's guides for every other net,
+# and the detailed router then routes the changed nets around the kept wires, with the guides of
+# every net at hand where it has to move a kept wire. With TOP_ECO_ROUTE = all, every signal wire
+# is removed first and the whole design is routed again from new guides. A route of the changed
+# nets whose guide file held only those nets left about 500 violations after three passes (top
+# route 6), so the guide file always holds every net.
 if {$::env(TOP_ECO_ROUTE) eq "all"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+} elseif {$::env(TOP_ECO_ROUTE) ne "kept"} {
+  utl::error FLW 991 "eco: TOP_ECO_ROUTE is $::env(TOP_ECO_ROUTE), not kept or all"
 }
 source $::env(FASTROUTE_TCL)
 source $::env(LDQ_ROOT)/flow/top/global_route_pre.tcl
 global_route -congestion_iterations 30
-write_guides $::env(RESULTS_DIR)/5_4_eco_all.guide
-set input [open $::env(RESULTS_DIR)/5_4_eco_all.guide]
-set output [open $guides w]
-set keep 0
+write_guides $guides
+set input [open $guides]
+set guided 0
 while {[gets $input line] >= 0} {
   set word [string trim $line]
-  if {$word ne "" && $word ne "(" && $word ne ")" && [llength $word] == 1} {
-    set keep [expr {$::env(TOP_ECO_ROUTE) eq "all" || [dict exists $nets $word]}]
-  }
-  if {$keep} {
-    puts $output $line
+  if {$word ne "" && $word ne "(" && $word ne ")" && [llength $word] == 1 && [dict exists $nets $word]} {
+    incr guided
   }
 }
 close $input
-close $output
+if {$guided != [dict size $nets]} {
+  utl::error FLW 992 "eco: guides found for $guided of [dict size $nets] changed nets"
+}
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb

@@ -19,14 +19,25 @@ proc eco_report {tag} {
 }
 eco_report before
 
-# Cells and pin counts as routed
+# Cells and pins as routed
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
+# Each net's set of pins, so that a pin swap is caught as well as a new pin
+proc eco_net_terms {net} {
+  set terms {}
+  foreach term [$net getITerms] {
+    lappend terms "[[$term getInst] getName]/[[$term getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms "port/[$bterm getName]"
+  }
+  return [lsort $terms]
+}
 set pins_before [dict create]
 foreach net [$block getNets] {
-  dict set pins_before [$net getName] [llength [$net getITerms]]
+  dict set pins_before [$net getName] [eco_net_terms $net]
 }
 
 # Bank input drivers
@@ -204,7 +215,7 @@ check_placement -verbose
 set nets {}
 foreach net [$block getNets] {
   set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] != [llength [$net getITerms]])} {
+  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [eco_net_terms $net])} {
     dict set nets $name $net
   }
 }
@@ -259,12 +270,16 @@ if {$guided != [dict size $nets]} {
   utl::error FLW 946 "eco2: guides found for $guided of [dict size $nets] changed nets"
 }
 
-# Every signal wire is removed and the whole design is routed again from these guides.
-# A route of the changed nets alone, around the wires kept, left 6,518 violations after its
-# first pass on the top, so the detailed router needs every net free.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# With TOP_ECO_ROUTE = kept, every unchanged wire stays and the detailed router routes the changed
+# nets around them; with all, every signal wire is removed and the whole design is routed again
+# from these guides.
+if {$::env(TOP_ECO_ROUTE) eq "all"} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
+} elseif {$::env(TOP_ECO_ROUTE) ne "kept"} {
+  utl::error FLW 993 "eco2: TOP_ECO_ROUTE is $::env(TOP_ECO_ROUTE), not kept or all"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_5_eco2_placed.odb

@@ -1,10 +1,12 @@
-# Detailed route of the whole top after the second ECO
+# Detailed route after the second ECO: the changed nets around the wires kept, or every net
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_5_eco2_placed.odb 5_1_grt.sdc
+source $::env(LDQ_ROOT)/flow/top/eco_free_nets.tcl
 set guides $::env(RESULTS_DIR)/5_5_eco2.guide
 if {[file size $guides] > 0} {
   read_guides $guides
+  eco_free_listed_nets [ord::get_db_block] $::env(TOP_ECO_FREE_PINS)
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_eco2_drc.rpt -verbose 1
   set violations [detailed_route_num_drvs]
   if {$violations > 0} {
