@@ -1,4 +1,5 @@
-# Static IR drop of ldq_top's own grid, judged against the top's share in the limits
+# Static IR drop of ldq_top's own grid, judged against the top's share in the limits at the worst point of
+# the banks' M5 pin straps, with each bank's current spread along them (scripts/ir_top.tcl, IR_BANK_PINS)
 
 TOP_IR_ODB ?= $(BUILD)/top/final.odb
 TOP_IR_SPEF ?= $(dir $(TOP_IR_ODB))final.spef
@@ -6,7 +7,7 @@ TOP_IR_SDC ?= constraints/ldq_top_func.sdc
 TOP_IR_OUT ?= $(BUILD)/top/ir
 TOP_IR_THREADS = 4
 TOP_IR_BANK_MW ?= 52.4909
-TOP_IR_BANK_PINS ?= ideal
+TOP_IR_BANK_PINS ?= spread
 TOP_IR_LIBS = $(wildcard $(foreach group,AO INVBUF OA SEQ SIMPLE,$(foreach vt,LVT RVT SLVT,\
 	$(BUILD)/platform/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))) \
 	$(BUILD)/bank/views/ldq_bank_typical.lib

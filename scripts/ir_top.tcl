@@ -47,8 +47,15 @@ set bank_pins ideal
 if {[info exists ::env(IR_BANK_PINS)] && $::env(IR_BANK_PINS) ne ""} {
   set bank_pins $::env(IR_BANK_PINS)
 }
-if {$bank_pins ni {ideal kit}} {
-  fail "IR_BANK_PINS '$bank_pins' is neither ideal nor kit"
+if {$bank_pins ni {ideal kit spread}} {
+  fail "IR_BANK_PINS '$bank_pins' is not ideal, kit or spread"
+}
+set sink_pitch_um 1.08
+if {[info exists ::env(IR_SINK_PITCH)] && $::env(IR_SINK_PITCH) ne ""} {
+  set sink_pitch_um $::env(IR_SINK_PITCH)
+}
+if {![string is double -strict $sink_pitch_um] || $sink_pitch_um <= 0} {
+  fail "IR_SINK_PITCH '$sink_pitch_um' is not a length in um"
 }
 
 # Design at the typical corner
@@ -74,10 +81,18 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 # PSM injects an instance's current at one node per supply terminal, tied by 1 mOhm links to the
 # centre of every pin shape (IRNetwork::generatePolygonsFromITerms and TermConnection in
 # src/psm/src/ir_network.cpp and connection.h), and reports that node's voltage. A bank's 75 mA
-# therefore enters its M5 pin straps at their mid-points and runs along them to our M6 straps.
-# The bank's own analysis feeds those straps as ideal sources, so we take them as ideal here
-# too (M5 at 1e-4 of its resistance), and the drop that we judge ends at the bank's pins. The top's
-# own M5 supply shapes are via pads (counted below). IR_BANK_PINS=kit keeps M5 as it is.
+# therefore enters its M5 pin straps at their mid-points and runs along them to our M6 straps, and
+# the links tie every strap of a bank to every other. Three models of the bank (IR_BANK_PINS):
+# - ideal: the bank's M5 straps as ideal (M5 at 1e-4 of its resistance), as the bank's own analysis
+#   feeds them, so that the drop ends at the bank's pins; the straps then also join our M6 straps
+#   over the bank without resistance.
+# - kit: M5 as it is, the bank drawn as PSM draws it.
+# - spread: the bank's supply terminals are taken off the nets and its straps drawn as our own M5
+#   wires, at the kit's resistance, with the bank's power drawn by current sinks along them, one
+#   every IR_SINK_PITCH um (1.08, two rail pitches) and each strap's share in proportion to its
+#   length, as the bank's rails and register files feed them along their length. The drop is judged
+#   at the worst sink, so it includes the straps.
+# The top's own M5 supply shapes are via pads (counted below).
 set m5_wires 0
 set m5_longest 0
 foreach net_name {VDD VSS} {
@@ -131,6 +146,100 @@ if {[llength $banks] != 8} {
 }
 puts "ir_top: [llength $banks] banks at $bank_mw mW each, top cells at the typical corner, $parasitics"
 report_power
+
+# Spread model: the bank's straps as our wires, with sinks along them
+# Each sink is an instance of a one-pin macro, 0.12 um square on M5, centred on its strap. The
+# macros come from a LEF written here, so that the timing network knows their library. A bank's
+# orientation is applied by hand (R0 and MX only, the two that the floorplan uses).
+proc ir_sink_lef {path} {
+  set lef [open $path w]
+  puts $lef "VERSION 5.8 ;\nBUSBITCHARS \"\[\]\" ;\nDIVIDERCHAR \"/\" ;"
+  foreach {net_name use} {VDD POWER VSS GROUND} {
+    puts $lef "MACRO LDQ_IR_SINK_$net_name\n  CLASS CORE ;\n  ORIGIN 0 0 ;\n  SIZE 0.12 BY 0.12 ;"
+    puts $lef "  PIN $net_name\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M5 ;"
+    puts $lef "        RECT 0 0 0.12 0.12 ;\n    END\n  END $net_name\nEND LDQ_IR_SINK_$net_name"
+  }
+  puts $lef "END LIBRARY"
+  close $lef
+}
+set sinks 0
+set bank_label [expr {$bank_pins eq "spread" ? "bank straps" : "bank pins"}]
+if {$bank_pins eq "spread"} {
+  set tech [ord::get_db_tech]
+  ir_sink_lef $::env(IR_OUT)/ir_sinks.lef
+  read_lef -library $::env(IR_OUT)/ir_sinks.lef
+  set pitch [expr {round($sink_pitch_um * [$block getDbUnitsPerMicron])}]
+  foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set master [[ord::get_db] findMaster LDQ_IR_SINK_$net_name]
+    if {$master eq "NULL"} {
+      fail "no sink macro LDQ_IR_SINK_$net_name after reading $::env(IR_OUT)/ir_sinks.lef"
+    }
+    set wire [odb::dbSWire_create $net ROUTED]
+    foreach bank $banks {
+      set inst [$block findInst $bank]
+      set orient [$inst getOrient]
+      if {$orient ni {R0 MX}} {
+        fail "$bank is placed $orient; the spread model handles R0 and MX"
+      }
+      set bbox [$inst getBBox]
+      set x0 [$bbox xMin]
+      set y0 [$bbox yMin]
+      set height [$bbox getDY]
+      set iterm [$inst findITerm $net_name]
+      if {$iterm eq "NULL" || [$iterm getNet] ne $net} {
+        fail "$bank/$net_name is not on $net_name"
+      }
+      set straps {}
+      set length 0
+      foreach mpin [[$iterm getMTerm] getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M5"} {
+            fail "$bank/$net_name has a pin shape off M5"
+          }
+          set bx0 [expr {$x0 + [$box xMin]}]
+          set bx1 [expr {$x0 + [$box xMax]}]
+          if {$orient eq "R0"} {
+            set by0 [expr {$y0 + [$box yMin]}]
+            set by1 [expr {$y0 + [$box yMax]}]
+          } else {
+            set by0 [expr {$y0 + $height - [$box yMax]}]
+            set by1 [expr {$y0 + $height - [$box yMin]}]
+          }
+          if {$by1 - $by0 <= $bx1 - $bx0} {
+            fail "$bank/$net_name has a pin shape that is not an upright strap"
+          }
+          odb::dbSBox_create $wire [$tech findLayer M5] $bx0 $by0 $bx1 $by1 STRIPE
+          lappend straps [list $bx0 $by0 $bx1 $by1]
+          incr length [expr {$by1 - $by0}]
+        }
+      }
+      if {![llength $straps]} {
+        fail "$bank/$net_name has no pin shape"
+      }
+      $iterm disconnect
+      set count 0
+      foreach strap $straps {
+        lassign $strap bx0 by0 bx1 by1
+        set pieces [expr {max(1, round(double($by1 - $by0) / $pitch))}]
+        set step [expr {double($by1 - $by0) / $pieces}]
+        set share [expr {$bank_mw * 1e-3 * ($by1 - $by0) / double($length) / $pieces}]
+        for {set piece 0} {$piece < $pieces} {incr piece} {
+          set xc [expr {($bx0 + $bx1) / 2}]
+          set yc [expr {round($by0 + ($piece + 0.5) * $step)}]
+          set sink [odb::dbInst_create $block $master "irsink__${bank}__${net_name}__$count"]
+          $sink setOrigin [expr {$xc - 60}] [expr {$yc - 60}]
+          $sink setPlacementStatus PLACED
+          [$sink findITerm $net_name] connect $net
+          set_pdnsim_inst_power -inst [$sink getName] -power $share
+          incr count
+        }
+      }
+      incr sinks $count
+    }
+  }
+  puts [format "ir_top: spread model, %d sinks every %.2f um along the banks' straps" $sinks $sink_pitch_um]
+}
 
 set_pdnsim_net_voltage -net VDD -voltage $supply_v
 set_pdnsim_net_voltage -net VSS -voltage 0.0
@@ -217,9 +326,18 @@ foreach net_name {VDD VSS} {
       fail "cannot parse '$line' in $voltage_file"
     }
     set drop [expr {abs($net_v - $voltage)}]
+    set bank ""
     if {$instance in $banks} {
-      if {![info exists bank_drop($instance)] || $drop > [lindex $bank_drop($instance) 0]} {
-        set bank_drop($instance) [list $drop $x $y]
+      set bank $instance
+    } elseif {[regexp {^irsink__(.+)__(VDD|VSS)__[0-9]+$} $instance -> sink_bank sink_net]} {
+      if {$sink_net ne $net_name || $sink_bank ni $banks} {
+        fail "sink $instance in the analysis of $net_name"
+      }
+      set bank $sink_bank
+    }
+    if {$bank ne ""} {
+      if {![info exists bank_drop($bank)] || $drop > [lindex $bank_drop($bank) 0]} {
+        set bank_drop($bank) [list $drop $x $y]
       }
     } else {
       incr cell_count
@@ -241,7 +359,7 @@ foreach net_name {VDD VSS} {
   set bank_where ""
   foreach bank [lsort $banks] {
     lassign $bank_drop($bank) drop x y
-    puts [format "ir_top: %s %s pins %.2f mV (%.3f%%)" $net_name $bank [expr {$drop * 1e3}] \
+    puts [format "ir_top: %s %s %s %.2f mV (%.3f%%)" $net_name $bank $bank_label [expr {$drop * 1e3}] \
       [expr {100.0 * $drop / $supply_v}]]
     if {$drop > $bank_worst} {
       set bank_worst $drop
@@ -250,13 +368,13 @@ foreach net_name {VDD VSS} {
   }
   puts [format "ir_top: %s top cells worst %.2f mV (%.3f%%) at %s, over %d cell pins" $net_name \
     [expr {$cell_worst * 1e3}] [expr {100.0 * $cell_worst / $supply_v}] $cell_where $cell_count]
-  puts [format "ir_top: %s bank pins worst %.2f mV (%.3f%%) at %s" $net_name \
+  puts [format "ir_top: %s %s worst %.2f mV (%.3f%%) at %s" $net_name $bank_label \
     [expr {$bank_worst * 1e3}] [expr {100.0 * $bank_worst / $supply_v}] $bank_where]
 
   # Judged at the bank pins only, the point that sign-off's analysis draws at one node. The top's
   # cells are judged by sign-off at the workload's activity, while this run has default activity.
   set worst $bank_worst
-  set where "bank pins of $bank_where"
+  set where "$bank_label of $bank_where"
   set worst_pct [expr {100.0 * $worst / $supply_v}]
   set verdict [expr {$worst_pct > $limit_pct ? "FAIL" : "pass"}]
   if {$verdict eq "FAIL"} {
