@@ -163,9 +163,9 @@ them open, so that the core's router can use them.
 Supply
 ------
 
-The block's supply pins are its M9 straps. There are 20 of each net, 1.6 um wide, running the full height of
-the die. VSS straps are centred at x = 4.0 + 24.576k um and VDD straps at x = 16.288 + 24.576k um, for
-k = 0 to 19 (top route 4). The core's grid must join every strap. The block's M8 mesh and M9 straps cover its
+The block's supply pins are its M9 straps. There are 60 of each net, 1.6 um wide, running the full height of
+the die. VSS straps are centred at x = 4.0 + 8.192k um and VDD straps at x = 8.096 + 8.192k um, for
+k = 0 to 59 (the grid of commit 387de7d; until then 20 of each net at a pitch of 24.576 um). The core's grid must join every strap. The block's M8 mesh and M9 straps cover its
 whole area, so the core's grid may use M8 and M9 over the block only by joining or continuing these
 straps, which end on the north and south die edges. Specification, section Power grid, gives the grid below
 the pins layer by layer.
@@ -174,8 +174,9 @@ The static IR drop limit of 2% a rail is spent inside the block, 0.5% in a bank 
 The top's analysis holds the M9 pins at 0.7 V and the bank's holds its M5 pins, so the two shares add up
 from the M9 pins down and leave nothing for the core's grid. Any drop at the M9 pins comes on top of the
 block's 2%, and the chip's own budget must cover it. The block's power and the drop of its grid are in
-Specification, section Static drop budget. Note that sign-off's analysis of the top's grid is still over
-its share (see Release notes).
+Specification, section Static drop budget. Sign-off's analysis of the top's grid was over its share on the
+grid of release 1.0 and of runs/top_eco_4; the grid of commit 387de7d was designed to meet it
+(runs/top_ir_1).
 
 
 Core obligations

@@ -840,8 +840,10 @@ The core's grid lands on the M9 straps, so the block is fed from above over its 
    * - M6
      - top
      - 0.288
-     - 8.64
-     - horizontal straps over the banks only, from the banks' M5 pins to the M7 straps
+     - 4.32
+     - horizontal straps over the banks only, from the banks' M5 pins to the M7 straps. VSS straps 1.35 um
+       above a bank's lower edge and every 4.32 um, VDD 2.16 um above each, so that no end of a bank
+       strap lies more than 4.1 um beyond a strap of its net in either orientation
    * - M7
      - top
      - 0.544
@@ -851,13 +853,13 @@ The core's grid lands on the M9 straps, so the block is fed from above over its 
    * - M8
      - top
      - 1.6
-     - 21.6
-     - horizontal mesh, VDD and VSS 10.8 um apart
+     - 7.2
+     - horizontal mesh, VDD and VSS 3.6 um apart
    * - M9
      - top
      - 1.6
-     - 24.576
-     - vertical straps over the full height, VDD and VSS 12.288 um apart, 20 of each net, the supply pins
+     - 8.192
+     - vertical straps over the full height, VDD and VSS 4.096 um apart, 60 of each net, the supply pins
 
 The spine rails go straight up to M7, because an M6 strap along the rails would cut off those beneath it.
 The via stacks have a routing cost. Their pads on M3 to M6 cut 155 of the spine's 506 M4 tracks (31%) and
@@ -872,13 +874,17 @@ so the budget is shared as 0.5% inside a bank and 1.5% in the top's grid. The ba
 below its M5 pins, and the top's share the drop from the M9 pins down to the top's rails and to the banks'
 M5 pins. The macros are taken at 1.2 mW each.
 
-We divided the top's 1.5% by layer as below, from the shares that the first routed top gave with its M9 straps
-as the supply, found by setting one group of layers to no resistance at a time (the rows of top route 2 in
-the next table). That top counted no bank
-current, so the split holds for the top's own cells only. It has not been set again with the banks' current
-(75 mA a bank) counted.
+The banks draw 420 of the block's 428 mW (top route 4, TT, the bench's workload), so the top's grid is
+sized by the banks' current, 75 mA a bank, which enters a bank's M5 straps along their length. The grid
+above was set by the project's check (``make top-ir``) with each bank's current drawn by sinks spread
+along its straps, judged at the worst sink (runs/top_ir_1). Setting one group of layers to no resistance
+on the earlier grid (M6 every 8.64 um, M8 every 21.6 um, M9 every 24.576 um) took the worst drop from
+2.88% (VDD) and 3.52% (VSS) to between a half and two thirds of that for each of M5, M6 and M7 to M9, so all three
+parts were thinned: the strap ends that hung 7.6 to 8.6 um beyond the last M6 strap of their net, the M6
+straps' own spacing, and the mesh. The budget by layer of the first routed top, which counted no bank
+current, is not kept.
 
-.. list-table:: Static drop budget (% of 0.7 V, worst instance)
+.. list-table:: Static drop budget (% of 0.7 V, worst point)
    :header-rows: 1
    :widths: 60 40
 
@@ -886,68 +892,44 @@ current, so the split holds for the top's own cells only. It has not been set ag
      - Budget
    * - inside a bank, below its M5 pins
      - 0.50
-   * - top, M8 and M9 mesh, V7 and V8
-     - 0.20
-   * - top, M7 straps and V6
-     - 0.30
-   * - top, stacks from M2 to M6 (V2 to V5)
-     - 0.30
-   * - top, M1 and M2 rails, V1
-     - 0.70
-   * - top in all
+   * - top, to the worst point of the banks' M5 straps, with the banks' current along them
+     - 1.50
+   * - top, at its own cells
      - 1.50
    * - block in all
      - 2.00
 
-The bank meets its share with 0.39% on VDD and 0.35% on VSS (bank route 4, estimate). The table below holds
-the figures of the top's grid. Sign-off's analysis draws each bank's current at the single node that it
-reports for the bank and spreads it through the bank's M5 pin straps, so it counts the drop in those straps
-a second time. The project therefore also reran sign-off's analysis with the banks' M5 straps set to no
-resistance, and with other groups of layers set to none.
+The bank meets its share with 0.39% on VDD and 0.35% on VSS (bank route 4, estimate). The figures of the
+top's grid:
 
-.. list-table:: Static drop of the top's grid (% of 0.7 V, worst instance)
+.. list-table:: Static drop of the top's grid (% of 0.7 V, worst point)
    :header-rows: 1
    :widths: 50 24 26
 
    * - Analysis
      - Run
      - Worst drop
-   * - sign-off, each bank drawn at one node, worst at the nodes of ``u_bank2`` and ``u_bank7`` (estimate)
-     - top route 4
+   * - sign-off, each bank drawn at the centres of its straps, grid of release 1.0
+     - top_eco_4
      - 3.10 on VDD, 2.83 on VSS
-   * - the same with the banks' M5 straps at no resistance (estimate)
-     - top route 4
-     - 1.11 on VDD, 1.19 on VSS
-   * - the same with M8 and M9 at no resistance, banks at one node (estimate)
-     - top route 4
-     - 2.67
-   * - the same with M7 at no resistance, banks at one node (estimate)
-     - top route 4
-     - 2.07
-   * - the same with M6 at no resistance, banks at one node (estimate)
-     - top route 4
-     - 2.33
-   * - no bank current, M9 straps as the supply
-     - top route 2, analysed in top route 4
-     - 0.58 on both
-   * - the same with M8, V7 and V8 at no resistance
-     - top route 2, analysed in top route 4
-     - 0.54 on VDD, 0.52 on VSS
-   * - the same with M7 and V6 at no resistance
-     - top route 2, analysed in top route 4
-     - 0.45 on VDD, 0.41 on VSS
-   * - the same with V2 to V5 and M3 to M6 at no resistance
-     - top route 2, analysed in top route 4
-     - 0.49 on VDD, 0.44 on VSS
-   * - the same with M1, M2 and V1 at no resistance
-     - top route 2, analysed in top route 4
-     - 0.10 on VDD, 0.08 on VSS
+   * - project's check, banks' current along their straps, grid of release 1.0
+     - top_ir_1
+     - 2.88 on VDD, 3.52 on VSS
+   * - project's check, banks drawn as sign-off draws them, grid above, scratch copy of top_eco_4
+     - top_ir_1
+     - 1.18 on VDD, 1.21 on VSS
+   * - project's check, banks' current along their straps, grid above, scratch copy of top_eco_4
+     - top_ir_1
+     - 0.75 on VDD, 0.74 on VSS
+   * - project's check, top's own cells at default activity, grid above, scratch copy of top_eco_4
+     - top_ir_1
+     - 0.93 on both
    * - power drawn at TT on the bench's workload (estimate)
      - top route 4
      - 428 mW, of which 420 mW in the banks
 
-The estimate with the banks' M5 straps ideal is within the top's share. Sign-off's figure is listed in the
-pending list as a fault of the analysis, since it counts the drop in the banks' straps at the top as well.
+The figures on the grid above come from a copy of the routed top whose grid was built again, so they
+stand until the top built on this grid is analysed.
 
 
 Budgets

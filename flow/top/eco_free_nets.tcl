@@ -29,6 +29,9 @@ proc eco_free_listed_nets {block list_file} {
       set inst [$block findInst [string map {\\ ""} $inst_name]]
     }
     if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {[ \\[ ] \\]} [string map {\\ ""} $inst_name]]]
+    }
+    if {$inst eq "NULL"} {
       utl::error FLW 995 "eco route: no instance for the listed pin $pin"
     }
     set iterm [$inst findITerm $term_name]
