@@ -17,11 +17,18 @@ ci:
 # Every level from a clean checkout as far as its flow goes, then sign-off, the project's own checks
 # and the hand-off views. The top takes the bank's routed views only if they exist when make starts, so
 # the bank's views come first in a make of their own. After them, a failing check still leaves every
-# other result and the views to read.
+# other result and the views to read. The bank's sign-off runs beside the top's flow, whose synthesis,
+# floorplan and placement use at most 6 threads beside its 8 (log in build/signoff/ldq_bank.log).
 .PHONY: signoff signoff-bank signoff-top signoff-own
 signoff:
 	$(MAKE) bank-views
-	$(MAKE) -k signoff-bank signoff-top signoff-own handoff
+	@mkdir -p $(BUILD)/signoff
+	@$(MAKE) signoff-bank > $(BUILD)/signoff/ldq_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) -k signoff-top signoff-own handoff; status=$$?; \
+	wait $$bank; bank_status=$$?; \
+	echo "signoff: the bank's sign-off, from $(BUILD)/signoff/ldq_bank.log:"; tail -n 3 $(BUILD)/signoff/ldq_bank.log; \
+	if [ $$bank_status -ne 0 ]; then echo "signoff: the bank's sign-off failed (status $$bank_status)"; fi; \
+	[ $$status -eq 0 ] && [ $$bank_status -eq 0 ]
 
 signoff-bank: bank-final bank-views
 	signoff run signoff/ldq_bank.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_bank
