@@ -259,3 +259,13 @@ cause of each change.
      - 
      - 
      - power_1
+   * - top IR retry, the banks' current along their straps, grid variants on scratch copies
+     - 387de7d
+     - IR only (sign-off --only ir, project's check in three models)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - top_ir_1
