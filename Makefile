@@ -33,8 +33,10 @@ signoff:
 signoff-bank: bank-final bank-views
 	signoff run signoff/ldq_bank.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_bank
 
+# TOP_SIGNOFF_ARGS=--record writes the top's figures to runs/signoff.csv from the same run.
+TOP_SIGNOFF_ARGS ?=
 signoff-top: top-final
-	signoff run signoff/ldq_top.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_top
+	signoff run signoff/ldq_top.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_top $(TOP_SIGNOFF_ARGS)
 
 signoff-own: bank-clock-report top-clock-report top-ir xprop check-macros check-floorplan check-top-floorplan check-vt-bank check-vt-top flat-timing \
 	top-ir-planted signoff-scan signoff-scan-planted

@@ -186,19 +186,20 @@ calls it.
 | `make xprop`, `scan-sim-bank`, `scan-sim-top`, `scan-sim-bank-planted`, `scan-sim-top-planted` | four-state reset simulation, scan shift simulation through every chain, and the same with a planted inverted link, which must fail exactly its chain |
 | `make top-clock-report`, `check-vt-bank`, `check-vt-top` | the top's clock tree at each corner, the SLVT share of both final databases |
 | `make flat-timing` | flat timing of the top with the eight banks linked in, at SS and FF |
-| `make top-ir`, `top-ir-planted` | the project's own static IR check of the top at the bank pins, and the same check at four times the bank power, which must fail |
+| `make top-ir`, `top-ir-planted` | the project's own static IR check of the top at the worst point of the banks' M5 pin straps, with each bank's current drawn along them, and the same check at four times the bank power, which must fail |
 | `make handoff` | the hand-off views of both levels from the final databases, under `build/handoff/` with a MANIFEST |
 | `make signoff` | every stage that exists at both levels, `signoff run` at both levels, the project's own checks, then `make handoff` |
 
 `make top-global-route` stops at global route, where each change of the top is judged, and `make top-route`
-runs the detailed router on 12 threads (1 h 15 min for top route 6). `make top-eco` extracts the routed
-top and, where a clock pin, hold or setup misses its target, repairs it and routes the design again from
-new guides (about as long again); a route that meets every target passes through unchanged. `make top-eco2`
-extracts that result again and runs flat timing at SS, which lists the bank inputs on setup paths within
-40 ps: a net whose bank inputs are over 150 ps gets a repeater, every other listed input an output delay
-that makes it read its flat slack in the ECO's session, then setup (25 ps of margin) and hold (8 ps) are
-repaired, and the design is routed again on the first ECO's guides, with new guides only for the changed
-nets. A top built in another work area,
+runs the detailed router on 12 threads. `make top-eco` extracts the routed top and, where a clock pin, hold
+or setup misses its target, repairs it and routes the changed nets again around the wires that it keeps;
+a route that meets every target passes through unchanged. `make top-eco2` extracts that result again and
+runs flat timing at SS, which lists the bank inputs on setup paths within 40 ps: a net whose bank inputs
+are over 150 ps gets a repeater, every other listed input an output delay that makes it read its flat
+slack in the ECO's session, then setup (25 ps of margin) and hold (8 ps) are repaired and the changed nets
+routed around the wires kept. Where the detailed router of either ECO stops with DRT-1231 (a pin without
+an access point) on a net whose wires were kept, the stage routes again with that net's wires removed as
+well, up to four attempts. A top built in another work area,
 or on an earlier bank, is judged by pointing sign-off's variables at it, as top route 2 was:
 `signoff run signoff/ldq_top.toml -D top_results=... -D bank_views=... -D bank_gds=...`.
 
