@@ -16,19 +16,22 @@ ci:
 
 # Every level from a clean checkout as far as its flow goes, then sign-off, the project's own checks
 # and the hand-off views. The top takes the bank's routed views only if they exist when make starts, so
-# the bank's views come first in a make of their own. After them, a failing check still leaves every
-# other result and the views to read. The bank's sign-off runs beside the top's flow, whose synthesis,
-# floorplan and placement use at most 6 threads beside its 8 (log in build/signoff/ldq_bank.log).
+# the bank's views come first in a make of their own. The bank's sign-off then runs beside the top's
+# flow (8 threads beside at most 6 until the top's route), and the top's sign-off only after it, since
+# the top's power and IR drop take each bank's power from the bank's own sign-off report (log of the
+# bank's run in build/signoff/ldq_bank.log). A failing check still leaves every other result and the
+# views to read.
 .PHONY: signoff signoff-bank signoff-top signoff-own
 signoff:
 	$(MAKE) bank-views
 	@mkdir -p $(BUILD)/signoff
 	@$(MAKE) signoff-bank > $(BUILD)/signoff/ldq_bank.log 2>&1 & bank=$$!; \
-	$(MAKE) -k signoff-top signoff-own handoff; status=$$?; \
+	$(MAKE) top-final; flow_status=$$?; \
 	wait $$bank; bank_status=$$?; \
 	echo "signoff: the bank's sign-off, from $(BUILD)/signoff/ldq_bank.log:"; tail -n 3 $(BUILD)/signoff/ldq_bank.log; \
 	if [ $$bank_status -ne 0 ]; then echo "signoff: the bank's sign-off failed (status $$bank_status)"; fi; \
-	[ $$status -eq 0 ] && [ $$bank_status -eq 0 ]
+	$(MAKE) -k signoff-top signoff-own handoff; status=$$?; \
+	[ $$status -eq 0 ] && [ $$bank_status -eq 0 ] && [ $$flow_status -eq 0 ]
 
 signoff-bank: bank-final bank-views
 	signoff run signoff/ldq_bank.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_bank
