@@ -924,12 +924,18 @@ top's grid:
    * - project's check, top's own cells at default activity, grid above, scratch copy of top_eco_4
      - top_ir_1
      - 0.93 on both
+   * - sign-off, each bank drawn at the centres of its straps at 52.5 mW, grid above
+     - top_eco_5
+     - 1.18 on VDD, 1.21 on VSS
+   * - project's check, banks' current along their straps, grid above
+     - top_eco_5
+     - 0.75 on VDD, 0.74 on VSS
    * - power drawn at TT on the bench's workload (estimate)
      - top route 4
      - 428 mW, of which 420 mW in the banks
 
-The figures on the grid above come from a copy of the routed top whose grid was built again, so they
-stand until the top built on this grid is analysed.
+The first figures on the grid above came from a copy of the routed top whose grid was built again; the
+top built on this grid (top route 7) reads the same at the banks.
 
 
 Budgets

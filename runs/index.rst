@@ -269,3 +269,13 @@ cause of each change.
      - 
      - 
      - top_ir_1
+   * - top route 7: grid for the banks' current, ECO routes around kept wires
+     - 2682601
+     - GDS, full sign-off: SIGNOFF PASS; flat timing +7.1 ps at SS
+     - +7.1
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 68,826 die, 3,016 cells
+     - top_eco_5

@@ -1,5 +1,5 @@
 Top IR drop at the banks: the bank's current along its straps, and a new top grid
-================================================================================
+=================================================================================
 
 The IR row of the top's sign-off had stood open as a fault of the analysis ('tool:'): sign-off draws a
 bank's current at the centres of the bank's M5 pin straps, and the project's check, which took those
@@ -100,7 +100,8 @@ used.
 Outcome
 -------
 
-Variant G is the top's grid from commit 387de7d: its lumped figure, the model that sign-off uses, reads
-1.18% and 1.21%, and the spread model 0.75% and 0.74%, both under the top's 1.5% share. The IR row is no
-longer a fault of the analysis; it stays open until the top built on this grid is signed off. The
-``ideal`` model stays in the check as an option only.
+Variant G is the top's grid from commit 387de7d: its lumped figure, the model that sign-off uses, read
+1.18% and 1.21%, and the spread model 0.75% and 0.74%, both under the top's 1.5% share. The top built on
+it (runs/top_eco_5) reads the same: sign-off 1.18% on VDD and 1.21% on VSS (8.5 mV), IR passing, and the
+project's check 0.75% and 0.74%. The IR row has been removed from the pending list. The ``ideal`` model
+stays in the check as an option only.

@@ -7,7 +7,7 @@ level (`ldq_top`) holds the port router and bank arbiters, the violation merge, 
 and a register port with mode bits and event counters. Each bank keeps its load fields in four
 `fakeregfile_32x46` macros a way, 64 macros in all.
 
-![ldq_top after routing (top route 6 after its second ECO, runs/top_eco_4)](runs/ldq_top_final.png)
+![ldq_top after routing (top route 7 after its second ECO, runs/top_eco_5)](runs/ldq_top_final.png)
 
 **Release 1.0 is commit 328e1f8, and the design is not signed off as a whole.** `ldq_bank` is: its
 sign-off run ends in SIGNOFF PASS (30 checks). The top, built on that bank through a detailed route that
@@ -17,22 +17,31 @@ sign-off analysis draws each bank's current; each miss is listed in `signoff/pen
 `make signoff` run and its results line by line are in runs/release_1_0; its figures equal those of
 bank_route_4 and top_route_4, which it rebuilt exactly. Bench figures come from sign-off's bench in that run.
 
-After the release, main builds the top's clock tree anew and repairs the routed top by two scripted ECO
-stages (top route 6, runs/top_route_6 and runs/top_eco_2 to runs/top_eco_4). The tree builder lays the branch points of
-every subtree along the spine across the wrong axis, so the tree stage keeps its topology and places it
-again by the clock pins that it serves, with repeaters on far loads and each group of registers padded to
-the latest. The first ECO mends clock pin slew, hold and setup through the views. The second takes from
-flat timing at SS the bank inputs within 40 ps of setup: it puts a repeater on those nets whose bank
-inputs are over 150 ps, gives every other such input an output delay that makes its slack read its flat
-slack, repairs setup at 25 ps of margin and hold at 8 ps, and routes the design again on the first ECO's
-guides. After both, sign-off of the top passes every check except IR drop, which stays open as a fault of
-the sign-off analysis ('tool:' in `signoff/pending`): setup +14.1 ps at SS, hold +6.2 ps at FF, clocks,
-electrical, routing, drc, lvs, equivalence, the gate-level simulations, mutants, levels and the planted
-faults (30 checks). The top's verdict is therefore SIGNOFF OPEN, not PASS. The project's own checks pass
-on both final databases: flat timing at SS and FF (setup +14.1 ps at SS, hold +6.1 ps at FF), clock
-report at every corner, scan shift through all 40 chains, four-state reset simulation, floorplan, SLVT
-share, macros and IR at the bank pins. These figures come from commit 392982e (runs/top_eco_4), built by
-`make signoff` in a work area that had started empty, as the open items say.
+After the release, main builds the top's clock tree anew, gives the top a grid sized for the banks' current,
+and repairs the routed top by two scripted ECO stages (top route 7, runs/top_ir_1 and runs/top_eco_5; the
+earlier route 6 in runs/top_route_6 and runs/top_eco_2 to runs/top_eco_4). The tree builder lays the branch
+points of every subtree along the spine across the wrong axis, so the tree stage keeps its topology and
+places it again by the clock pins that it serves, with repeaters on far loads and each group of registers
+padded to the latest. The banks draw 420 of the block's 428 mW along their M5 pin straps; with the current
+drawn so, the project's IR check read 2.9% and 3.5% on the earlier grid, as much as sign-off's 3.1% and
+2.8%, so the IR row had wrongly stood as a fault of the analysis. The grid now has M6 straps every 4.32 um
+over the banks, which leave no bank strap's end more than 4.1 um from one of its net, and an M8 and M9 mesh
+three times as dense. The first ECO mends clock pin slew, hold and setup through the views. The second
+takes from flat timing at SS the bank inputs within 40 ps of setup: it puts a repeater on those nets whose
+bank inputs are over 150 ps, gives every other such input an output delay that makes its slack read its
+flat slack, and repairs setup at 25 ps of margin and hold at 8 ps. Both route only their changed nets
+around the wires that they keep.
+
+**`ldq_top` is signed off on commit 2682601: its sign-off run ends in SIGNOFF PASS (30 checks)**, with
+setup +7.1 ps at SS, hold +6.9 ps at FF and IR drop 1.18% (VDD) and 1.21% (VSS) against its 1.5% share;
+`ldq_bank` passes too (30 checks). The project's own checks pass on both final databases: flat timing at
+SS and FF (setup +7.1 ps at SS, hold +6.1 ps at FF), the clock report at every corner, scan shift through
+all 40 chains, four-state reset simulation, floorplan, SLVT share, macros and IR at the worst point of the
+banks' straps (0.75% and 0.74%). These figures come from one work area (runs/top_eco_5): the bank's stages
+and the top's synthesis were kept by their input stamps from the work area of runs/top_eco_4, which had
+started empty, and the top was built from its floorplan by `make top-route` and `make top-final`, then
+signed off stage by stage. `make signoff` has not run from an empty `build/` in one go (see the open
+items).
 
 **RTL freeze: commit 8cecca1.** Both levels' RTL has not changed since then. From here an RTL change
 needs a reason from a report, a review finding or a failing test, and `make ci` runs sign-off's
@@ -53,15 +62,15 @@ coverage check at both levels.
 | Bank DRC, LVS, routing | clean | 0 router violations; signoff drc and lvs pass | bank_route_4 |
 | Bank clock tree | 60 ps slew at every tree pin | worst 41.4 ps at TT, 56.8 ps at SS | bank_route_4 |
 | Bank scan | four chains, at most 600 flops | 537, 537, 537, 535; shift simulation on the final database passes | bank_route_4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN after the second ECO: 30 checks pass, IR open (pending, 'tool:'); full run of release 1.0: SIGNOFF OPEN, 27 passed | top_eco_4, release_1_0 |
-| Top setup at SS with OCV | slack >= 0 | +14.1 ps (+159.6 at TT, +227.3 at FF), TNS 0; flat timing +14.1 ps at SS, +227.3 ps at FF | top_eco_4 |
-| Top hold at SS and FF | slack >= 0 | +6.2 ps at FF, +12.9 ps at TT, +23.8 ps at SS; flat timing +6.1 ps at FF, +22.1 ps at SS | top_eco_4 |
-| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,156 logic cells on the final database | top_eco_4 |
-| Top SLVT share | at most 25% of cells | 18.1% on the final database | top_eco_4 |
-| Top DRC, LVS, routing | clean | 0 router violations (19 passes in the route, 15 and 22 in the ECOs' routes); signoff drc, lvs and routing pass | top_eco_4 |
-| Top clock tree | 60 ps slew at every tree pin | own report: 0 of 2,708 tree pins over at SS, TT and FF (worst 45.3, 35.2 and 31.6 ps); sign-off: register clock pins 23.5 ps at TT, port skew 44.7 ps (limit 62.5) | top_eco_4 |
-| Top static IR drop | 1.5% (its share of 2%) | sign-off 3.10% VDD, 2.83% VSS at the banks, which it draws at the middle of their pin straps (pending, 'tool:'); own check `make top-ir` 1.07% and 1.14% at the bank pins; sign-off at the top's cells 1.11% and 0.88% (top route 4) | top_eco_4, top_route_4 |
-| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation through all 40 chains (19,036 flops) passes on the final database | top_eco_4 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the grid for the banks' current after the second ECO; full run of release 1.0: SIGNOFF OPEN, 27 passed | top_eco_5, release_1_0 |
+| Top setup at SS with OCV | slack >= 0 | +7.1 ps (+148.0 at TT, +218.4 at FF), TNS 0; flat timing +7.1 ps at SS, +218.4 ps at FF | top_eco_5 |
+| Top hold at SS and FF | slack >= 0 | +6.9 ps at FF, +14.7 ps at TT, +25.8 ps at SS; flat timing +6.1 ps at FF, +21.9 ps at SS | top_eco_5 |
+| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,130 placed cells on the final database | top_eco_5 |
+| Top SLVT share | at most 25% of cells | 18.1% on the final database | top_eco_5 |
+| Top DRC, LVS, routing | clean | 0 router violations (13 passes in the route, 8 and 7 in the ECOs' last route attempts); signoff drc, lvs and routing pass | top_eco_5 |
+| Top clock tree | 60 ps slew at every tree pin | own report: 0 of 2,706 tree pins over at SS, TT and FF (worst 56.6, 50.1 and 48.0 ps); sign-off: register clock pins 24.5 ps at TT, port skew 49.0 ps (limit 62.5) | top_eco_5 |
+| Top static IR drop | 1.5% (its share of 2%) | sign-off 1.18% VDD, 1.21% VSS with each bank at its 52.5 mW; own check `make top-ir` 0.75% and 0.74% at the worst point of the banks' straps, with each bank's current drawn along them (grid of release 1.0: 3.10% and 2.83% in sign-off, 2.88% and 3.52% in the own check) | top_eco_5, top_ir_1 |
+| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation through all 40 chains (19,036 flops) passes on the final database | top_eco_5 |
 | Channels between banks | at most 10 um | 8.64 um | top_place_1 |
 | Spine | at least 20 um | 24.3 um, set by routing; die 495.936 x 138.78 um | top_place_2 |
 | M7 reservation | a third of the tracks | 2,592 of 7,749 tracks (33.45%) blocked, evenly spread | check-top-floorplan |
@@ -75,41 +84,40 @@ coverage check at both levels.
 
 ## Open items and known weaknesses
 
-- The top's open sign-off items are listed in `signoff/pending` with their figures.
-- `make signoff` has not been run from an empty `build/` in one go: on this machine it takes about
-  7 h 20 min (runs/top_eco_3). The figures above come from one work area built in steps. A fresh clone's
-  `build/` was empty at commit ced0f27, where make built the bank and its sign-off (SIGNOFF PASS, 75 min),
-  the top through global route, its detailed route and its first ECO, each database byte-identical to the
-  work area of the earlier figures (the global route equal in content, with objects in another order).
-  `make signoff` then ran in the same work area on commits 6f3c06a, 6aa4fcb and 392982e: each kept every
-  stage through the first ECO by its input stamps and built the second ECO, the final stage, sign-off of
-  both levels, the project's own checks and the hand-off (about 2 h on 392982e).
+- No sign-off item is open at either level, so `signoff/pending` is gone. The top's verdict comes from a
+  work area that kept the bank's stages and the top's synthesis by their stamps from the work area of
+  runs/top_eco_4; the bank's sign-off report, whose power the top's power and IR checks take for each bank,
+  was first copied from there for the top's run, and the bank's sign-off was then run again in this work
+  area (runs/top_eco_5).
+- `make signoff` has not been run from an empty `build/` in one go. From the stage times of runs/top_eco_4
+  and runs/top_eco_5 it takes about 5 h on this machine: the bank's flow about 55 min, its sign-off beside
+  the top's flow, the top's synthesis to detailed route about 1 h 20 min, the two ECO stages 1 h 58 min, the
+  top's sign-off 25 min and the project's checks and hand-off about 30 min. Until route 7 it took about
+  7 h 20 min (runs/top_eco_3). A fresh clone's `build/` was empty at commit ced0f27, where make built the
+  bank and its sign-off and the top through its first ECO, each database byte-identical to the work area of
+  the figures of that time.
 - The tree stage's estimate takes the clock wires on M5, and the routed ones run largely on M2 to M4 with
   a via stack at each pin. One branch net of ten leaf buffers read 57.7 ps there and 99.2 ps at SS after
   extraction, and only the ECO brought it under the limit. Route 5 and the repair of the built tree that
   did not converge are in runs/top_route_5.
-- Both ECO stages route the whole design again: the first from new guides (1 h 28 min to 1 h 35 min on 12
-  threads), the second on the first one's guides with new guides only for its 201 changed nets (1 h 05 min).
-  Routing only the changed nets, with guides for those nets alone, around the wires kept did not converge:
-  about 500 violations after three passes with 114 nets (runs/top_route_6), and 16,179 and 6,518 after the
-  first pass with 1,711 and 341 nets (runs/top_eco_2). A trial that kept every unchanged wire and gave the
-  router the guides of all nets, in the session of the ECO, converged in 7 passes with half the processor
-  time of a full route, but its extraction left the two nets of a pin swap partly annotated: the stage
-  finds the nets to route again by pin counts and by new, resized or moved cells, and a pin swap of the
-  setup repair escapes it, which is harmless only because the stage removes every wire (runs/top_eco_3).
-  Taking each net's set of terms instead, the trial on the ECO of runs/top_eco_4 converged in 7 passes and
-  32 min 46 s, half the full route's time, with every driver annotated and flat setup +4.7 ps at SS
-  (+14.1 ps after the full route). The same on the first ECO stopped in the router's third pass with
-  DRT-1231 (no access point on a scan input). Neither is in the flow.
-- Setup at SS has 14.1 ps to spare and hold at FF 6.2 ps. Each ECO's full route moves the timing: the
-  first took setup at SS from +21.6 to +0.4 ps, and the second from the ECO's own +21.4 ps to +14.1 ps
-  at sign-off (runs/top_eco_4; +4.3 ps in runs/top_eco_3).
-- The IR row is open as a fault of the sign-off analysis ('tool:' in `signoff/pending`): it ties each
-  bank's 75 mA to the middle of the bank's M5 pin straps, where the bank's current enters them along
-  their length. The project's own check, `make top-ir`, stands in for it at the bank pins and reads 1.07%
-  and 1.14% after the second ECO. It uses default activity, so at the top's own cells it reads 1.39%
-  and 1.53% there and does not judge them; sign-off, with the workload's activity, reads 1.11% and 0.88% at those cells. The
-  specification's drop budget by layer was set before the banks' current was counted.
+- Both ECO stages route only their changed nets around the wires that they keep (55 and 56 min in route 7,
+  against 1 h 28 min and 1 h 05 min for the full routes of route 6). The detailed router stops with
+  DRT-1231 (a pin without an access point) on a few nets that the ECO did not touch, and the stage routes
+  again with those nets' wires removed: the first ECO stopped once (on a scan input), the second twice (a
+  scan enable and a scan input), each attempt that stopped costing 3 to 22 min. The same two scan inputs
+  stopped the router on the placements of both route 6 and route 7; why their pins lose their access
+  points was not found (runs/top_eco_5).
+- Setup at SS has 7.1 ps to spare and hold at FF 6.9 ps. The first ECO's route moved setup at SS from the
+  +7.6 ps that its session read before repair to -26.8 ps, and the second ECO's repair took it to +27.6 ps
+  before its own route and +7.1 ps after (runs/top_eco_5).
+- The project's IR check draws each bank's 52.5 mW along the bank's M5 pin straps by current sinks every
+  1.08 um, in proportion to each strap's length, and leaves out the bank's rails below the straps. Until
+  route 7 it took the straps as ideal, which hid the drop along them and read 1.07% and 1.14% where the
+  drop to the straps' ends was 2.9% and 3.5% (runs/top_ir_1). At the top's own cells it uses default
+  activity (0.91% and 0.92% in route 7) and does not judge them; sign-off judges the whole grid.
+- The bank's sign-off counts 45.1 mW of its 52.5 mW in its eight register files: the limits add 1.2 mW
+  to each macro's Liberty power, where the requirements take 1.2 mW a macro for IR analysis. The top's IR
+  drop is thus taken at the higher power.
 - Signal nets are held to 24 loads after the tree since route 5, which cleared the 149 pins over the slew
   limit of route 4; sign-off's electrical check passes in route 6.
 - Each bank's own multiplexers were held beside their banks in one trial and made the wiring worse
@@ -122,17 +130,24 @@ coverage check at both levels.
   given a repeater under 100 ps, 16 of 22 lost flat slack through that ECO, and the views read up to 46 ps
   above flat timing at the bank inputs. The second ECO now puts repeaters only where the inputs are over 150 ps (11
   nets) and repairs the other listed inputs to their flat slack, through output delays calibrated to it
-  in the ECO's session: flat timing reads +14.1 ps at SS (runs/top_eco_4). The views themselves are still
+  in the ECO's session: flat timing reads +14.1 ps at SS (runs/top_eco_4) and +7.1 ps in route 7
+  (runs/top_eco_5). The views themselves are still
   written at an ideal input slew; views written with the slew that the top's wires put on the bank's
   inputs would remove the gap at its cause, and change the top from synthesis on.
 - The second ECO's guards against a driver or bank input that flat timing names and the database lacks
   (FLW-0942, FLW-0949) were seen failing on such a list; those against an output delay that does not read
   back its flat slack (FLW-0950), guides missing for a changed net (FLW-0946) and router violations left
   (FLW-0947) have not been seen failing on a bad input, nor have the flat step's guards on the bank
-  inputs that it lists (runs/top_eco_3, runs/top_eco_4).
+  inputs that it lists (runs/top_eco_3, runs/top_eco_4). Of the guards added for the routes around kept
+  wires, those on the list of pins to free (FLW-0994 to FLW-0997) and both failures of the route loop
+  (a failure without DRT-1231, DRT-1231 in every attempt) were seen failing on bad inputs; those on an
+  unknown route mode (FLW-0991, FLW-0993) and on guides missing in the first ECO (FLW-0992) were not
+  (runs/top_eco_5). The IR check's own guards in the spread model (a bank in another orientation, a pin
+  shape off M5 or not upright) were not seen failing; its planted fault at four times the bank power
+  fails (3.02% and 2.97%).
 - The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing
   at the top may lose inside a bank. Flat timing after the second ECO shows no hold miss inside a bank
-  (+6.1 ps at worst at FF).
+  (+6.1 ps at worst at FF in routes 6 and 7).
 - The scan shift simulation's expected stream comes from the chains that it traces in the netlist it
   simulates, so a link that is wrong in that netlist in the same way in both is not caught, and chain
   count, lengths and order are not compared with the scan plan. A planted inverted link
