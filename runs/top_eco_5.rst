@@ -7,7 +7,8 @@ later). Synthesis and the bank are those of runs/top_eco_4: the work area took t
 top's synthesis from that run's work area, and make kept them by their input stamps. The stages from the
 floorplan on were built by ``make top-route`` and ``make top-final`` on commit b94f2a5 (the floorplan,
 placement, tree and global route on 387de7d, whose flow files for those stages are the same), then
-``make signoff TOP_SIGNOFF_ARGS=--record THREADS=7``. Routes ran on 12 threads.
+the sign-off runs and the project's checks listed below, each by its own make target. Routes ran on
+12 threads.
 
 Changes
 -------
@@ -170,4 +171,6 @@ both levels.
 The bank's sign-off, run again in this work area on commit 2682601 (``make signoff-bank THREADS=8``),
 ended in SIGNOFF PASS (30 checks) with the same figures as before: power 52.49 mW, setup +46.2 ps, hold
 +5.3 ps, IR 0.39%. The top's sign-off was then run once more on commit 2682601, with that report in place
-and no pending list (``make signoff-top TOP_SIGNOFF_ARGS=--record THREADS=8``): TOP_RERUN_RESULT
+and no pending list (``make signoff-top TOP_SIGNOFF_ARGS=--record THREADS=8``): SIGNOFF PASS (30 checks) in 23 min 50 s, with every
+figure the same as in the first passing run (setup +7.1 ps at SS, hold +6.9 ps at FF, IR 1.18% and 1.21%,
+427.7 mW), and the same lines in runs/signoff.csv. That run is the top's sign-off of this record.

@@ -13,7 +13,7 @@ and a register port with mode bits and event counters. Each bank keeps its load 
 sign-off run ends in SIGNOFF PASS (30 checks). The top, built on that bank through a detailed route that
 converges without violations, passes setup, routing, lvs, drc, levels, its planted faults and every
 function check, and fails on hold at FF, slew, the clock tree's slew and port skew, and IR drop as the
-sign-off analysis draws each bank's current; each miss is listed in `signoff/pending`. The release's
+sign-off analysis draws each bank's current; each miss was listed in the pending list of that commit. The release's
 `make signoff` run and its results line by line are in runs/release_1_0; its figures equal those of
 bank_route_4 and top_route_4, which it rebuilt exactly. Bench figures come from sign-off's bench in that run.
 
@@ -84,11 +84,11 @@ coverage check at both levels.
 
 ## Open items and known weaknesses
 
-- No sign-off item is open at either level, so `signoff/pending` is gone. The top's verdict comes from a
-  work area that kept the bank's stages and the top's synthesis by their stamps from the work area of
-  runs/top_eco_4; the bank's sign-off report, whose power the top's power and IR checks take for each bank,
-  was first copied from there for the top's run, and the bank's sign-off was then run again in this work
-  area (runs/top_eco_5).
+- No sign-off item is open at either level, so `signoff/pending` is gone. The figures come from a work
+  area that kept the bank's stages and the top's synthesis by their stamps from the work area of
+  runs/top_eco_4. Both levels' sign-off ran in it on commit 2682601, the bank's first, whose report gives
+  the top's power and IR checks each bank's power; an earlier passing run of the top had used the bank's
+  report of that other work area, with the same figures (runs/top_eco_5).
 - `make signoff` has not been run from an empty `build/` in one go. From the stage times of runs/top_eco_4
   and runs/top_eco_5 it takes about 5 h on this machine: the bank's flow about 55 min, its sign-off beside
   the top's flow, the top's synthesis to detailed route about 1 h 20 min, the two ECO stages 1 h 58 min, the
