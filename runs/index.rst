@@ -279,3 +279,13 @@ cause of each change.
      - 0 (router), 0 (deck)
      - 68,826 die, 3,016 cells
      - top_eco_5
+   * - guards on planted faults: ECO stages, flat timing's bank input list, IR spread model
+     - 525a836
+     - guards only, on route 7's databases: 11 of 11 cases stop on their guard
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - guards_1

@@ -134,16 +134,11 @@ coverage check at both levels.
   (runs/top_eco_5). The views themselves are still
   written at an ideal input slew; views written with the slew that the top's wires put on the bank's
   inputs would remove the gap at its cause, and change the top from synthesis on.
-- The second ECO's guards against a driver or bank input that flat timing names and the database lacks
-  (FLW-0942, FLW-0949) were seen failing on such a list; those against an output delay that does not read
-  back its flat slack (FLW-0950), guides missing for a changed net (FLW-0946) and router violations left
-  (FLW-0947) have not been seen failing on a bad input, nor have the flat step's guards on the bank
-  inputs that it lists (runs/top_eco_3, runs/top_eco_4). Of the guards added for the routes around kept
-  wires, those on the list of pins to free (FLW-0994 to FLW-0997) and both failures of the route loop
-  (a failure without DRT-1231, DRT-1231 in every attempt) were seen failing on bad inputs; those on an
-  unknown route mode (FLW-0991, FLW-0993) and on guides missing in the first ECO (FLW-0992) were not
-  (runs/top_eco_5). The IR check's own guards in the spread model (a bank in another orientation, a pin
-  shape off M5 or not upright) were not seen failing; its planted fault at four times the bank power
+- Every guard of the ECO stages, of flat timing's list of bank inputs and of the IR check's spread model
+  has now been seen failing on a planted fault: FLW-0942 and FLW-0949 (runs/top_eco_4), FLW-0994 to
+  FLW-0997 and both failures of the route loop (runs/top_eco_5), and FLW-0946, 0947, 0950, 0991, 0992,
+  0993, flat timing's two guards and the IR check's three (runs/guards_1, `make guards-top guards-flat
+  guards-ir` on a routed top; not part of CI). The IR check's planted fault at four times the bank power
   fails (3.02% and 2.97%).
 - The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing
   at the top may lose inside a bank. Flat timing after the second ECO shows no hold miss inside a bank
@@ -170,7 +165,7 @@ coverage check at both levels.
 | `constraints/` | SDC of both levels for the `func` and `shift` modes |
 | `flow/` | run-time platform copy, ORFS settings and hooks of both levels |
 | `scripts/` | the project's own checks of the floorplan, macros, scan targets and IR drop, the hand-off generators (`scripts/handoff/`) and the landing checks |
-| `tests/cases/` | the project's own test inputs: planted-fault patches and the four-state reset bench |
+| `tests/cases/` | the project's own test inputs: planted-fault patches, the four-state reset bench and the wrappers that plant faults for the guards of the ECO stages, flat timing and the IR check (`make guards-top guards-flat guards-ir`) |
 | `signoff/` | sign-off configurations, the specification's limits and the pending list |
 | `designs/` | design files of both levels for sign-off |
 | `runs/` | table of runs, a record of each deciding run, and layout pictures |
