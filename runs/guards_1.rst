@@ -77,3 +77,45 @@ Notes
   nets in the first (route 7: the same), 72 cells and 173 nets in the second (route 7: the same).
 - Logs: ``build/guards/*.log``, ``build/guards/*/logs/asap7/ldq_top/base/``, ``build/guards/flat/`` and
   ``build/guards/ir/`` of the work area; not kept in the repository.
+
+Pins that stopped the ECO routes with DRT-1231
+----------------------------------------------
+
+Read on route 7's databases (not a guard; the query is below). The three pins that stopped the ECO
+routes are ``SI`` of ``u_router.g_store[1].u_queue.g_slot[3].data_q[56]`` (first ECO), ``SE`` of
+``u_router.u_snoop_queue.head_stamp[2]`` and ``SI`` of ``u_router.g_store[0].u_queue.valid[0]`` (second
+ECO). All three cells are ``SDFHx1_ASAP7_75t_L`` in R0, and two stand at the same x (80.352 um). No
+cell within 1.5 um to either side and 0.3 um above or below any of them was added, removed, resized or
+moved between the routed database and the placed database of the ECO whose route it stopped (28, 24
+and 26 neighbours, the same in both), so new ECO cells beside the pins do not explain the stops. The
+router's pin access before its first pass reported no pin without an access point
+(``#stdCellPinNoAp = 0``), and the stops came in its first or third pass. The cause is still not found.
+
+.. code-block:: tcl
+
+   # A=routed database, B=ECO's placed database; prints each cell and its neighbours in both
+   proc info_of {odb names} {
+     set db [odb::dbDatabase_create]
+     odb::read_db $db $odb
+     set block [[$db getChip] getBlock]
+     foreach name $names {
+       set inst [$block findInst $name]
+       set bb [$inst getBBox]
+       puts "$name [[$inst getMaster] getName] [$inst getOrient] [$inst getLocation]"
+       set x0 [expr {[$bb xMin]-1500}]; set x1 [expr {[$bb xMax]+1500}]
+       set y0 [expr {[$bb yMin]-300}]; set y1 [expr {[$bb yMax]+300}]
+       foreach other [$block getInsts] {
+         set ob [$other getBBox]
+         if {[$ob xMax] > $x0 && [$ob xMin] < $x1 && [$ob yMax] > $y0 && [$ob yMin] < $y1 && $other ne $inst} {
+           puts "   nb [$other getName] [[$other getMaster] getName] [$other getOrient] [$other getLocation]"
+         }
+       }
+     }
+   }
+   set names [list {u_router.g_store\[1\].u_queue.g_slot\[3\].data_q\[56\]$_DFF_P_} \
+     {u_router.u_snoop_queue.head_stamp\[2\]$_DFFE_PP_} {u_router.g_store\[0\].u_queue.valid\[0\]$_SDFF_PN0_}]
+   info_of $::env(A) $names
+   info_of $::env(B) $names
+
+Run with ``openroad -no_init -exit`` on ``build/top/route.odb`` against
+``results/asap7/ldq_top/base/5_4_eco_placed.odb`` and ``5_5_eco2_placed.odb`` of the work area.

@@ -106,7 +106,8 @@ coverage check at both levels.
   again with those nets' wires removed: the first ECO stopped once (on a scan input), the second twice (a
   scan enable and a scan input), each attempt that stopped costing 3 to 22 min. The same two scan inputs
   stopped the router on the placements of both route 6 and route 7; why their pins lose their access
-  points was not found (runs/top_eco_5).
+  points was not found (runs/top_eco_5). No cell beside the three pins that stopped route 7's ECOs was
+  added, resized or moved by the ECO, so new cells beside them do not explain it (runs/guards_1).
 - Setup at SS has 7.1 ps to spare and hold at FF 6.9 ps. The first ECO's route moved setup at SS from the
   +7.6 ps that its session read before repair to -26.8 ps, and the second ECO's repair took it to +27.6 ps
   before its own route and +7.1 ps after (runs/top_eco_5).
