@@ -5,8 +5,8 @@ The load queue is delivered as one hard block, ``ldq_top``, of 495.936 by 138.78
 contains eight placed copies of the hardened partition ``ldq_bank``, each 114.48 by 57.24 um, in two rows
 around a horizontal spine. The core's floorplan sees only ``ldq_top``. The bank's views are delivered as
 well, because the top's netlist and parasitics refer to the bank as a cell. Specification, section
-Floorplan, derives both outlines. Release 1.0 is not signed off at the top, and Release notes lists what
-is open.
+Floorplan, derives both outlines. Release 2.0 is signed off at both levels; Release notes gives its
+figures and known weaknesses.
 
 
 Clocks

@@ -1,6 +1,98 @@
 Release notes
 =============
 
+Release 2.0
+-----------
+
+Release commit: 525a836. Its ``make signoff`` ran in a fresh clone from an empty build folder, in one go,
+and is recorded as release 2.0 in the run records.
+
+Release 2.0 is the load queue of 1.0 on the same RTL, frozen at commit 8cecca1, and it is **signed off at
+both levels**: ``ldq_bank`` and ``ldq_top`` each end in SIGNOFF PASS, and the project's own checks pass on
+both final databases. The pending list is empty and no longer kept.
+
+.. list-table:: Levels
+   :header-rows: 1
+   :widths: 14 20 66
+
+   * - Level
+     - Sign-off
+     - State
+   * - ``ldq_bank``
+     - SIGNOFF PASS
+     - 30 checks pass, the frozen outline's goal included; frozen, antenna, rebuilt and levels do not apply.
+       Setup +46.2 ps at SS, hold +5.3 ps, power 52.49 mW.
+   * - ``ldq_top``
+     - SIGNOFF PASS
+     - 30 checks pass; frozen, antenna, rebuilt and record do not apply. Setup +7.1 ps at SS, hold +6.9 ps
+       at FF, IR drop 1.18% (VDD) and 1.21% (VSS) against the top's 1.5% share, power 427.7 mW.
+
+Changes since 1.0
+~~~~~~~~~~~~~~~~~
+
+- Top clock tree: the tree stage keeps the builder's topology and places its buffers again by the clock
+  pins that they serve, with repeaters on far loads and each group of registers padded to the latest;
+  clock gates are ``ICGx4``.
+- Signal nets are held to 24 loads after the tree.
+- Top power grid sized for the banks' current: M6 straps every 4.32 um over the banks, M8 every 7.2 um
+  and M9 every 8.192 um (60 M9 pins of each rail; Integration notes, section Supply).
+- Two scripted ECO stages on the routed top: clock pin slew, hold and setup through the views; then flat
+  timing's bank inputs within 40 ps of setup, with repeaters on slow inputs and setup targets at each
+  listed input's flat slack. Both route only their changed nets around the wires that they keep.
+- The project's IR check draws each bank's current along the bank's M5 pin straps.
+
+.. list-table:: Results in 2.0
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Check
+     - Result
+   * - both sign-off runs
+     - SIGNOFF PASS at ``ldq_bank`` and at ``ldq_top``, in the release run; runs/signoff.csv written by
+       ``--record`` from the top's run
+   * - top timing
+     - setup +7.1 ps at SS (+148.0 at TT, +218.4 at FF), TNS 0; hold +6.9 ps at FF (+14.7 at TT, +25.8 at
+       SS); flat timing with the eight banks linked in +7.1 ps at SS and hold +6.1 ps at FF
+   * - top physical
+     - 0 router violations; drc, lvs and routing pass in sign-off; IR drop 1.18% and 1.21% (sign-off) and
+       0.75% and 0.74% (the project's check at the banks' straps); power 427.7 mW; 23,130 placed cells;
+       SLVT 18.1%
+   * - top clock tree
+     - the project's report: 0 of 2,706 tree pins over 60 ps at SS, TT and FF (worst 56.6 ps at SS);
+       sign-off: register clock pins 24.5 ps at TT, port skew 49.0 ps against 62.5
+   * - scan
+     - shift simulation through all 40 top chains (19,036 flops) and the bank's four on the final
+       databases; a planted inverted link fails exactly its chain at both levels
+   * - project checks
+     - four-state reset simulation, floorplan checks of both levels, macro check, SLVT share of both
+       levels, the IR check and its planted fault, all on the release run's databases
+   * - hand-off
+     - the views of both levels with their MANIFEST (Integration notes, section Hand-off views)
+
+Pending items
+~~~~~~~~~~~~~
+
+None. Every row of 1.0's pending list is closed; the run records from top route 5 to top route 7 give
+the cause and the fix of each.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Setup at SS has 7.1 ps to spare and hold at FF 6.9 ps (flat timing 6.1 ps).
+- The bank's views are written at an ideal input slew, so the second ECO takes its setup targets at the
+  bank inputs from flat timing; views written with the top's input slews would remove the gap at its cause.
+- Each ECO's detailed route stops on one or two scan pins with DRT-1231 (a pin without an access point)
+  and routes again with their wires removed; the cause is not found.
+- The DRC deck ran on 140 of the top's 700 windows. The kit has no LVS deck, so sign-off's lvs traces the
+  metal to the cells' pins without extracting devices, and the kit has no antenna rules. The register
+  files are empty cells in the GDS and have a typical-only timing view.
+- The bank's limits add 1.2 mW to each register file's Liberty power, so each bank counts 52.5 mW at the
+  top, where the requirements take 1.2 mW a macro for IR analysis: the IR check is made at the higher
+  power.
+- The weaknesses of 1.0 in the four-state reset simulation, the scan shift simulation's expected stream,
+  the bench's merge and eviction counts and the hand-off SDC's reference pin at TT and FF stand.
+
+
 Release 1.0
 -----------
 

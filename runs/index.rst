@@ -289,3 +289,13 @@ cause of each change.
      - 
      - 
      - guards_1
+   * - release 2.0: ``make signoff`` from an empty build folder, both levels
+     - 525a836
+     - GDS, sign-off of both levels: SIGNOFF PASS and SIGNOFF PASS; own checks and hand-off pass
+     - +7.1
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0 (router), 0 (deck)
+     - 68,826 die, 3,016 cells
+     - release_2_0

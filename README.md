@@ -7,17 +7,17 @@ level (`ldq_top`) holds the port router and bank arbiters, the violation merge, 
 and a register port with mode bits and event counters. Each bank keeps its load fields in four
 `fakeregfile_32x46` macros a way, 64 macros in all.
 
-![ldq_top after routing (top route 7 after its second ECO, runs/top_eco_5)](runs/ldq_top_final.png)
+![ldq_top after routing (release 2.0, the same database as top route 7 after its second ECO; runs/release_2_0)](runs/ldq_top_final.png)
 
-**Release 1.0 is commit 328e1f8, and the design is not signed off as a whole.** `ldq_bank` is: its
-sign-off run ends in SIGNOFF PASS (30 checks). The top, built on that bank through a detailed route that
-converges without violations, passes setup, routing, lvs, drc, levels, its planted faults and every
-function check, and fails on hold at FF, slew, the clock tree's slew and port skew, and IR drop as the
-sign-off analysis draws each bank's current; each miss was listed in the pending list of that commit. The release's
-`make signoff` run and its results line by line are in runs/release_1_0; its figures equal those of
-bank_route_4 and top_route_4, which it rebuilt exactly. Bench figures come from sign-off's bench in that run.
+**Release 2.0 is commit 525a836, and the design is signed off at both levels.** Its `make signoff`, run
+in one go in a fresh clone from an empty `build/`, rebuilt both levels from RTL to GDS and ended in
+SIGNOFF PASS at `ldq_bank` (30 checks) and at `ldq_top` (30 checks), with every one of the project's own
+checks passing and the hand-off views written, in 5 h 18 min 37 s (runs/release_2_0). It rebuilt the databases
+of top route 7 (runs/top_eco_5) exactly, so the figures below hold for both. Release 1.0 (commit 328e1f8)
+was signed off at the bank only; its top failed on hold at FF, slew, the clock tree's slew and port skew,
+and IR drop (runs/release_1_0, Release notes).
 
-After the release, main builds the top's clock tree anew, gives the top a grid sized for the banks' current,
+Since release 1.0, the flow builds the top's clock tree anew, gives the top a grid sized for the banks' current,
 and repairs the routed top by two scripted ECO stages (top route 7, runs/top_ir_1 and runs/top_eco_5; the
 earlier route 6 in runs/top_route_6 and runs/top_eco_2 to runs/top_eco_4). The tree builder lays the branch
 points of every subtree along the spine across the wrong axis, so the tree stage keeps its topology and
@@ -32,16 +32,11 @@ bank inputs are over 150 ps, gives every other such input an output delay that m
 flat slack, and repairs setup at 25 ps of margin and hold at 8 ps. Both route only their changed nets
 around the wires that they keep.
 
-**`ldq_top` is signed off on commit 2682601: its sign-off run ends in SIGNOFF PASS (30 checks)**, with
-setup +7.1 ps at SS, hold +6.9 ps at FF and IR drop 1.18% (VDD) and 1.21% (VSS) against its 1.5% share;
-`ldq_bank` passes too (30 checks). The project's own checks pass on both final databases: flat timing at
-SS and FF (setup +7.1 ps at SS, hold +6.1 ps at FF), the clock report at every corner, scan shift through
-all 40 chains, four-state reset simulation, floorplan, SLVT share, macros and IR at the worst point of the
-banks' straps (0.75% and 0.74%). These figures come from one work area (runs/top_eco_5): the bank's stages
-and the top's synthesis were kept by their input stamps from the work area of runs/top_eco_4, which had
-started empty, and the top was built from its floorplan by `make top-route` and `make top-final`, then
-signed off stage by stage. `make signoff` has not run from an empty `build/` in one go (see the open
-items).
+The top's sign-off reads setup +7.1 ps at SS, hold +6.9 ps at FF and IR drop 1.18% (VDD) and 1.21% (VSS)
+against its 1.5% share. The project's own checks pass on both final databases: flat timing at SS and FF
+(setup +7.1 ps at SS, hold +6.1 ps at FF), the clock report at every corner, scan shift through all 40
+chains, four-state reset simulation, floorplan, SLVT share, macros and IR at the worst point of the
+banks' straps (0.75% and 0.74%).
 
 **RTL freeze: commit 8cecca1.** Both levels' RTL has not changed since then. From here an RTL change
 needs a reason from a report, a review finding or a failing test, and `make ci` runs sign-off's
@@ -51,7 +46,7 @@ coverage check at both levels.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the frozen outline's goal | release_1_0 |
+| Bank sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks passed with the frozen outline's goal | release_2_0, release_1_0 |
 | Bank setup at SS, 0.63 V, 100 C with OCV | slack >= 0 | +46.2 ps | bank_route_4 |
 | Bank hold at SS and FF | slack >= 0 | +5.3 ps | bank_route_4 |
 | Bank cells | 20,000 planned, 40,000 ceiling | 20,570 synthesised, 21,344 placed with taps and buffers | bank_route_4 |
@@ -62,15 +57,15 @@ coverage check at both levels.
 | Bank DRC, LVS, routing | clean | 0 router violations; signoff drc and lvs pass | bank_route_4 |
 | Bank clock tree | 60 ps slew at every tree pin | worst 41.4 ps at TT, 56.8 ps at SS | bank_route_4 |
 | Bank scan | four chains, at most 600 flops | 537, 537, 537, 535; shift simulation on the final database passes | bank_route_4 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, on the grid for the banks' current after the second ECO; full run of release 1.0: SIGNOFF OPEN, 27 passed | top_eco_5, release_1_0 |
-| Top setup at SS with OCV | slack >= 0 | +7.1 ps (+148.0 at TT, +218.4 at FF), TNS 0; flat timing +7.1 ps at SS, +218.4 ps at FF | top_eco_5 |
-| Top hold at SS and FF | slack >= 0 | +6.9 ps at FF, +14.7 ps at TT, +25.8 ps at SS; flat timing +6.1 ps at FF, +21.9 ps at SS | top_eco_5 |
-| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,130 placed cells on the final database | top_eco_5 |
-| Top SLVT share | at most 25% of cells | 18.1% on the final database | top_eco_5 |
-| Top DRC, LVS, routing | clean | 0 router violations (13 passes in the route, 8 and 7 in the ECOs' last route attempts); signoff drc, lvs and routing pass | top_eco_5 |
-| Top clock tree | 60 ps slew at every tree pin | own report: 0 of 2,706 tree pins over at SS, TT and FF (worst 56.6, 50.1 and 48.0 ps); sign-off: register clock pins 24.5 ps at TT, port skew 49.0 ps (limit 62.5) | top_eco_5 |
-| Top static IR drop | 1.5% (its share of 2%) | sign-off 1.18% VDD, 1.21% VSS with each bank at its 52.5 mW; own check `make top-ir` 0.75% and 0.74% at the worst point of the banks' straps, with each bank's current drawn along them (grid of release 1.0: 3.10% and 2.83% in sign-off, 2.88% and 3.52% in the own check) | top_eco_5, top_ir_1 |
-| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation through all 40 chains (19,036 flops) passes on the final database | top_eco_5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in release 2.0's `make signoff` from an empty `build/` (the databases of top route 7); release 1.0: SIGNOFF OPEN, 27 passed | release_2_0, top_eco_5, release_1_0 |
+| Top setup at SS with OCV | slack >= 0 | +7.1 ps (+148.0 at TT, +218.4 at FF), TNS 0; flat timing +7.1 ps at SS, +218.4 ps at FF | release_2_0, top_eco_5 |
+| Top hold at SS and FF | slack >= 0 | +6.9 ps at FF, +14.7 ps at TT, +25.8 ps at SS; flat timing +6.1 ps at FF, +21.9 ps at SS | release_2_0, top_eco_5 |
+| Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,130 placed cells on the final database | release_2_0, top_eco_5 |
+| Top SLVT share | at most 25% of cells | 18.1% on the final database | release_2_0, top_eco_5 |
+| Top DRC, LVS, routing | clean | 0 router violations (13 passes in the route, 8 and 7 in the ECOs' last route attempts); signoff drc, lvs and routing pass | release_2_0, top_eco_5 |
+| Top clock tree | 60 ps slew at every tree pin | own report: 0 of 2,706 tree pins over at SS, TT and FF (worst 56.6, 50.1 and 48.0 ps); sign-off: register clock pins 24.5 ps at TT, port skew 49.0 ps (limit 62.5) | release_2_0, top_eco_5 |
+| Top static IR drop | 1.5% (its share of 2%) | sign-off 1.18% VDD, 1.21% VSS with each bank at its 52.5 mW; own check `make top-ir` 0.75% and 0.74% at the worst point of the banks' straps, with each bank's current drawn along them (grid of release 1.0: 3.10% and 2.83% in sign-off, 2.88% and 3.52% in the own check) | release_2_0, top_eco_5, top_ir_1 |
+| Top scan | at least one chain a clock, at most 600 flops | 32 bank chains and 8 of the top's own; shift simulation through all 40 chains (19,036 flops) passes on the final database | release_2_0, top_eco_5 |
 | Channels between banks | at most 10 um | 8.64 um | top_place_1 |
 | Spine | at least 20 um | 24.3 um, set by routing; die 495.936 x 138.78 um | top_place_2 |
 | M7 reservation | a third of the tracks | 2,592 of 7,749 tracks (33.45%) blocked, evenly spread | check-top-floorplan |
@@ -84,18 +79,9 @@ coverage check at both levels.
 
 ## Open items and known weaknesses
 
-- No sign-off item is open at either level, so `signoff/pending` is gone. The figures come from a work
-  area that kept the bank's stages and the top's synthesis by their stamps from the work area of
-  runs/top_eco_4. Both levels' sign-off ran in it on commit 2682601, the bank's first, whose report gives
-  the top's power and IR checks each bank's power; an earlier passing run of the top had used the bank's
-  report of that other work area, with the same figures (runs/top_eco_5).
-- `make signoff` has not been run from an empty `build/` in one go. From the stage times of runs/top_eco_4
-  and runs/top_eco_5 it takes about 5 h on this machine: the bank's flow about 55 min, its sign-off beside
-  the top's flow, the top's synthesis to detailed route about 1 h 20 min, the two ECO stages 1 h 58 min, the
-  top's sign-off 25 min and the project's checks and hand-off about 30 min. Until route 7 it took about
-  7 h 20 min (runs/top_eco_3). A fresh clone's `build/` was empty at commit ced0f27, where make built the
-  bank and its sign-off and the top through its first ECO, each database byte-identical to the work area of
-  the figures of that time.
+- No sign-off item is open at either level, so `signoff/pending` is gone. `make signoff` from an empty
+  `build/` took 5 h 18 min 37 s on this machine, with other work beside it for its first hour and a half
+  (runs/release_2_0); the top's detailed route and two ECO stages are 3 h 04 min of it.
 - The tree stage's estimate takes the clock wires on M5, and the routed ones run largely on M2 to M4 with
   a via stack at each pin. One branch net of ten leaf buffers read 57.7 ps there and 99.2 ps at SS after
   extraction, and only the ECO brought it under the limit. Route 5 and the repair of the built tree that
@@ -198,6 +184,7 @@ calls it.
 | `make top-clock-report`, `check-vt-bank`, `check-vt-top` | the top's clock tree at each corner, the SLVT share of both final databases |
 | `make flat-timing` | flat timing of the top with the eight banks linked in, at SS and FF |
 | `make top-ir`, `top-ir-planted` | the project's own static IR check of the top at the worst point of the banks' M5 pin straps, with each bank's current drawn along them, and the same check at four times the bank power, which must fail |
+| `make guards-top`, `guards-flat`, `guards-ir` | planted faults for the guards of the ECO stages, of flat timing's list of bank inputs and of the IR check's spread model, on a top taken through both ECO stages; each case passes only if its guard stops the step (outside CI) |
 | `make handoff` | the hand-off views of both levels from the final databases, under `build/handoff/` with a MANIFEST |
 | `make signoff` | every stage that exists at both levels, `signoff run` at both levels, the project's own checks, then `make handoff` |
 
