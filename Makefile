@@ -30,7 +30,7 @@ signoff:
 	wait $$bank; bank_status=$$?; \
 	echo "signoff: the bank's sign-off, from $(BUILD)/signoff/ldq_bank.log:"; tail -n 3 $(BUILD)/signoff/ldq_bank.log; \
 	if [ $$bank_status -ne 0 ]; then echo "signoff: the bank's sign-off failed (status $$bank_status)"; fi; \
-	$(MAKE) -k signoff-top signoff-own handoff; status=$$?; \
+	$(MAKE) -k signoff-top signoff-own handoff stage-checksums; status=$$?; \
 	[ $$status -eq 0 ] && [ $$bank_status -eq 0 ] && [ $$flow_status -eq 0 ]
 
 signoff-bank: bank-final bank-views
@@ -41,8 +41,13 @@ TOP_SIGNOFF_ARGS ?=
 signoff-top: top-final
 	signoff run signoff/ldq_top.toml -j $(THREADS) --out $(BUILD)/signoff/ldq_top $(TOP_SIGNOFF_ARGS)
 
-signoff-own: bank-clock-report top-clock-report top-ir xprop check-macros check-floorplan check-top-floorplan check-vt-bank check-vt-top flat-timing \
+signoff-own: bank-clock-report top-clock-report top-ir xprop check-macros check-floorplan check-top-floorplan check-vt-bank check-vt-top flat-timing views-flat views-flat-planted \
 	top-ir-planted signoff-scan signoff-scan-planted
+
+# Checksums of every saved stage, so that a rebuild elsewhere can be compared stage by stage
+.PHONY: stage-checksums
+stage-checksums:
+	scripts/stage_checksums.sh $(BUILD)
 
 .PHONY: signoff-scan signoff-scan-planted
 signoff-scan: bank-final top-final

@@ -6,6 +6,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 # a second time in one session, as the flow does after the clock tree is built.
 set_load 5 [concat [all_inputs] [all_outputs]]
 
+# The bank inputs' transition limit comes with the bank's views, as a max_transition on each pin,
+# because set_max_transition takes no pins. Repair and the electrical check read it from there.
+
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -220,7 +220,8 @@ or ``ldq_top``. The views are built from the final databases and are never commi
        obstructed whole, except the top's M7, which is obstructed only by the top's own M7 wires and
        straps, so that the reserved tracks stay open.
    * - Liberty
-     - timing model of the level at SS, TT and FF, from the extracted final database
+     - timing model of the level at SS, TT and FF, from the extracted final database. Table below
+       gives what each model assumes at its pins.
    * - netlist
      - Verilog netlist after routing, with the scan chains stitched
    * - SPEF
@@ -234,6 +235,32 @@ or ``ldq_top``. The views are built from the final databases and are never commi
      - each pin's edge, layer and position
    * - MANIFEST
      - the files of the level and what each was built from
+
+Each model is written from the level's ``func`` constraints, with the clock ports at an ideal edge and
+the clock's insertion delay inside the level on the clock pin's clock tree arcs. The two levels take
+their data inputs differently. The top is the block that the core integrates, so its model times each
+data input as sign-off does, from a ``BUFx2_ASAP7_75t_L`` at the pin. The bank is timed inside the top
+on whatever edge the top's wires give it, so its checks are tables over the input transition.
+
+.. list-table:: What each Liberty model assumes
+   :header-rows: 1
+   :widths: 14 36 26 24
+
+   * - Level
+     - Data inputs
+     - Clock ports
+     - Outputs
+   * - ``ldq_top``
+     - driven by ``BUFx2_ASAP7_75t_L``, whose delay into the pin is part of each check. Setup and hold
+       checks are single values, so a slower edge costs setup that the model does not show, and a
+       faster one costs hold.
+     - ideal edge, no driver (``clk``, ``rp_clk``)
+     - delay and transition tables over the output load. Sign-off loads each output with 5 fF.
+   * - ``ldq_bank``
+     - setup and hold checks are tables over the pin's transition from 5 to 160 ps. Each data input
+       carries a ``max_transition`` of 150 ps at SS, 130 ps at TT and 110 ps at FF.
+     - ideal edge, no driver (``clk``)
+     - delay and transition tables over the output load
 
 The views come from the final databases of the stage targets below, which save their results in
 ``build/bank/`` and ``build/top/``. From a clean checkout the bank's views must be built before the top,

@@ -601,10 +601,12 @@ The banks' own tree makes them the latest group anywhere lower in the tree, so o
 no padding for the rest. The ECO stage after the detailed route upsizes or splits the driver of any net
 with a clock pin over 57 ps at SS in the extracted layout.
 
-The table holds the figures of top route 6 after its ECO. They come from the project's clock report on
-the extracted final database, without OCV derates, and from sign-off's clock checks.
+The table holds the figures of top route 7 (release 2.0 run). They come from the project's clock report on
+the extracted final database, without OCV derates, and from sign-off's clock checks. Figures marked
+"route 6" are those of top route 6 after its ECO, because the runs of route 7 did not record them.
+Sign-off reads 49.0 ps of port skew in top route 7 (limit 62.5).
 
-.. list-table:: Top clock tree (top route 6 after its ECO, ps)
+.. list-table:: Top clock tree (top route 7, release 2.0 run, ps)
    :header-rows: 1
    :widths: 46 18 18 18
 
@@ -613,46 +615,51 @@ the extracted final database, without OCV derates, and from sign-off's clock che
      - TT
      - FF
    * - ``clk`` insertion delay to the top's 1,792 register clock pins, min, mean, max
-     - 484.7, 515.6, 559.8
-     - 359.4, 380.7, 416.7
-     - 286.7, 303.3, 333.9
-   * - ``clk`` arrival at the eight bank clock pins, min, mean, max
+     - 498.9, 517.6, 566.1
+     - 359.4, 380.7, 416.7 (route 6)
+     - 286.7, 303.3, 333.9 (route 6)
+   * - ``clk`` arrival at the eight bank clock pins, min, mean, max (route 6)
      - 305.4, 314.4, 323.5
      - 226.6, 233.3, 239.5
      - 181.7, 186.4, 192.5
-   * - ``clk`` arrival inside the banks, min, max (estimate)
+   * - ``clk`` arrival inside the banks, min, max (estimate, route 6)
      - 534.2, 552.3
      - 392.1, 405.1
      - 311.4, 322.3
    * - ``clk`` skew over the registers
-     - 75.0
-     - 57.2
-     - 47.2
-   * - ``clk`` port skew at sign-off (limit 62.5), port registers over of 1,255
+     - 67.2
+     - 57.2 (route 6)
+     - 47.2 (route 6)
+   * - ``clk`` port skew at sign-off (limit 62.5), port registers over of 1,255 (route 6)
      - 44.2, 0
      - 36.0, 0
      - 30.5, 0
-   * - ``clk`` worst tree pin slew, pins over 60 ps of 2,708
-     - 45.2, 0
-     - 35.3, 0
-     - 32.3, 0
+   * - ``clk`` worst tree pin slew, pins over 60 ps of 2,706
+     - 56.6, 0
+     - 50.1, 0
+     - 48.0, 0
    * - ``clk`` worst register pin slew at sign-off, pins over 60 ps of 1,868
      -
-     - 24.0, 0
+     - 24.5, 0
      -
-   * - ``rp_clk`` insertion delay to 76 register clock pins, min, mean, max
+   * - ``rp_clk`` insertion delay to 76 register clock pins, min, mean, max (route 6)
      - 148.4, 152.0, 153.6
      - 108.3, 110.9, 112.3
      - 85.4, 87.6, 89.0
-   * - ``rp_clk`` skew, worst tree pin slew (0 of 98 pins over 60 ps)
-     - 5.2, 41.6
-     - 4.0, 27.5
-     - 3.5, 20.0
+   * - ``rp_clk`` skew (route 6)
+     - 5.2
+     - 4.0
+     - 3.5
+   * - ``rp_clk`` worst tree pin slew, pins over 60 ps of 98
+     - 41.6, 0
+     - 27.5, 0
+     - 21.2, 0
 
-Before the ECO, 11 tree pins were over 60 ps at SS (worst 99.2 ps), all leaf buffer inputs on the net of
-``clkbuf_2_3__f_clk_spine_regs``, which drives ten leaf buffers of the free registers. The estimate after
-the tree read 57.7 ps there, because it takes the clock wires on M5, while the routed nets run largely on
-M2 to M4 with a via stack at each pin. The ECO upsized that driver and split its net.
+In top route 6, before its ECO, 11 tree pins were over 60 ps at SS (worst 99.2 ps), all leaf buffer
+inputs on the net of ``clkbuf_2_3__f_clk_spine_regs``, which drives ten leaf buffers of the free
+registers. The estimate after the tree read 57.7 ps there, because it takes the clock wires on M5, while
+the routed nets run largely on M2 to M4 with a via stack at each pin. The ECO upsized that driver and
+split its net.
 
 
 Scan
@@ -690,7 +697,7 @@ at the floorplan and stitches the chains by location after global placement. In 
      - 76, the register port's front end
 
 The top holds 40 chains and 19,036 flops. No chain ends on the first stage of a synchroniser. The project's
-shift simulation passed through every chain of both final databases (bank route 4, top route 4).
+shift simulation passed through every chain of both final databases (bank route 4, top route 7).
 
 
 Floorplan
@@ -774,7 +781,8 @@ crossing nets) routed without overflow (top placements 2 and 3). The spine is th
    * - spine
      - y = 57.24 to 81.54 um
    * - cells of the top
-     - 17,636 after synthesis, 24,054 placed on the final database, 3,090.5 um2 (top route 4)
+     - 17,636 after synthesis, 23,130 placed on the final database, 3,015.9 um2 (top route 7,
+       release 2.0 run)
 
 Inserts and stores enter at the west end of the spine and snoops at the east end. Retire, flush,
 violations, ``clk`` and ``rst_n`` come from the north edge above the north row's centre channel, and the
@@ -874,10 +882,10 @@ so the budget is shared as 0.5% inside a bank and 1.5% in the top's grid. The ba
 below its M5 pins, and the top's share the drop from the M9 pins down to the top's rails and to the banks'
 M5 pins. The macros are taken at 1.2 mW each.
 
-The banks draw 420 of the block's 428 mW (top route 4, TT, the bench's workload), so the top's grid is
-sized by the banks' current, 75 mA a bank, which enters a bank's M5 straps along their length. The grid
-above was set by the project's check (``make top-ir``) with each bank's current drawn by sinks spread
-along its straps, judged at the worst sink (runs/top_ir_1). Setting one group of layers to no resistance
+The banks draw 420 of the block's 427.7 mW (top route 7, release 2.0 run, TT, the bench's workload), so
+the top's grid is sized by the banks' current, 75 mA a bank, which enters a bank's M5 straps along their
+length. The grid above was set by the project's check (``make top-ir``) with each bank's current drawn by
+sinks spread along its straps, judged at the worst sink (runs/top_ir_1). Setting one group of layers to no resistance
 on the earlier grid (M6 every 8.64 um, M8 every 21.6 um, M9 every 24.576 um) took the worst drop from
 2.88% (VDD) and 3.52% (VSS) to between a half and two thirds of that for each of M5, M6 and M7 to M9, so all three
 parts were thinned: the strap ends that hung 7.6 to 8.6 um beyond the last M6 strap of their net, the M6
@@ -931,8 +939,8 @@ top's grid:
      - top_eco_5
      - 0.75 on VDD, 0.74 on VSS
    * - power drawn at TT on the bench's workload (estimate)
-     - top route 4
-     - 428 mW, of which 420 mW in the banks
+     - top route 7
+     - 427.7 mW, of which 420 mW in the banks
 
 The first figures on the grid above came from a copy of the routed top whose grid was built again; the
 top built on this grid (top route 7) reads the same at the banks.
@@ -972,8 +980,9 @@ measured.
    * - cycle 0, flush pin
      - input delay 680, 60 um of wire, 12-bit age compare and mux, setup
      - about 1,000 ps
-     - at least +2.7 ps at SS, the top's worst, and +160.3 ps at TT, where ``flush_age[2]`` to
-       ``u_merge.m_valid`` is the top's worst path (top route 4)
+     - at least +7.1 ps at SS and +148.0 ps at TT, the top's worst at each corner (top route 7,
+       release 2.0 run). In top route 4, ``flush_age[2]`` to ``u_merge.m_valid`` was the top's worst
+       path at TT, with +160.3 ps
    * - cycle 5, bank result to the merge register
      - bank result register, spine wire, oldest of eight, setup
      -
@@ -1017,26 +1026,62 @@ bank's worst setup is +46.2 ps on the ``rej_valid`` output (bank route 4, estima
 0.85 ns through the bank's views with +2.7 ps (top route 4, estimate). Flat timing of the same top reads -17.0 ps on three
 insert paths into ``u_bank7``, so the split has no margin left at that bank.
 
-The split also assumes a sharp edge at the bank's inputs. The bank's views are written at an ideal input
-slew, and each input holds a single setup value, so the time that a slow edge adds inside the bank is
-missing from the top's timing through the views. For example, an ``INVx1`` at the top drove 15.7 fF of
-wire to ``u_bank7/ins_tag[18]`` and put 218 ps on the pin, where the bank's first hold buffer then took
-89 ps. The path read +41.7 ps through the views and -17.3 ps flat (top route 6 after its first ECO). The
-top's second ECO therefore takes the bank inputs to repair from flat timing at SS, within 40 ps of
-setup. It puts a repeater halfway along each of those nets whose pins see more than 150 ps, where the
-bank's first cell gains more than the repeater costs, and gives every other listed input an output delay,
-referenced to its bank's clock pin, that makes the input read its flat slack; it then repairs setup at
-25 ps of margin. At the bank inputs the views read up to 46 ps above flat timing before that repair.
-After it, flat timing and sign-off through the views both read +14.1 ps at SS, on a path inside the top,
-and the worst path across a bank boundary reads +22.7 ps flat (top route 6 after its second ECO
-with flat targets).
-
 Hold is met inside the bank at every corner, with +5.3 ps at FF (bank route 4). At the top, hold read
 -22.0 ps at FF on 74 scan inputs of the register port in top route 4, whose capture clocks came late on the
-``clk`` tree. After the top's tree stage and its two ECOs, hold is +6.2 ps at FF, +12.9 ps at TT and
-+23.8 ps at SS (top route 6 after its second ECO with flat targets).
+``clk`` tree. After the top's tree stage and its two ECOs, hold is +6.9 ps at FF, +14.7 ps at TT and
++25.8 ps at SS (top route 7, release 2.0 run).
 
 SLVT cells are at most 25% of the cells at each level, and LVT is unrestricted. The final databases hold
-0.3% (bank route 4) and 18.1% (top route 6 after its second ECO). The cell budgets are 20,000 a bank and 12,000 at the top,
+0.3% (bank route 4) and 18.1% (top route 7, release 2.0 run). The cell budgets are 20,000 a bank and 12,000 at the top,
 172,000 in all, with a sign-off ceiling of twice each. Synthesis gave 20,570 a bank (bank route 4) and
-17,636 at the top (top route 4), and sign-off counts 175,924 logic cells over both levels (top route 4).
+17,636 at the top (top route 7, release 2.0 run), and sign-off counts 175,924 logic cells over both levels (top route 4).
+
+
+Input transition at the bank
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The split also assumes an edge at each bank input. The bank closes its own timing with a
+``BUFx2_ASAP7_75t_L`` on every input, about a 10 ps edge at SS, but in the top an input is driven over
+tens of microns of spine wire, and the bank's first cell (often a hold buffer) takes longer on a slow
+edge. Views written at an ideal edge hid that time. For example, an ``INVx1`` at the top drove 15.7 fF
+of wire to ``u_bank7/ins_tag[18]`` and put 218 ps on the pin. The path read +41.7 ps through those views
+and -17.3 ps flat (top route 6 after its first ECO).
+
+The bank's views therefore give every input's setup and hold check as a table over the transition at the
+pin. The flow writes one model at each of 5, 20, 40, 70, 110 and 160 ps on the data inputs and joins
+them, so the top is timed on the edge that its own wires give, and a faster edge makes hold harder
+exactly as flat timing sees it. The clock port keeps an ideal edge, because write_timing_model would add
+a transition there into every arc. Only the checks depend on the input edge; the output arcs of the six
+models are identical. At SS a 160 ps edge costs a request input 37 to 40 ps of setup against a 5 ps
+edge, and a 70 ps edge about 21 ps (bank route 4 views).
+
+.. list-table:: Bank input transition budget
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - Corner
+     - Limit
+     - Derivation
+   * - SS
+     - 150 ps
+     - A repeater on a bank input net costs about 20 ps at SS with its wire. The bank's check falls by
+       about 0.2 ps for each ps taken off the edge (0.19 between 110 and 160 ps, 0.24 below), so a
+       repeater pays only where it takes an edge of over about 150 ps down to 40 ps. Below the limit
+       repair sizes the driver instead, which the tables now let it judge.
+   * - TT
+     - 150 ps
+     - as FF
+   * - FF
+     - 150 ps
+     - A net whose edge is mostly its wire keeps that edge at the fast corners, since ASAP7 has one set of
+       wire parasitics. At global route in top route 8 the median pin's edge at FF was 0.52 of its edge at
+       SS, but ``u_bank6/ins_set[2]``, at the end of a long wire from a ``BUFx24``, read 104.3 ps at SS and
+       101.6 ps at FF (0.97). A lower limit at FF would bind before the SS one on such a net.
+
+The limits are written into the views as each data input's ``max_transition``, since OpenSTA's
+``set_max_transition`` takes no pins. The top's repair works to 80% of them, and sign-off's electrical
+check holds the routed top to them. The tables reach 160 ps, so no pin within its limit is timed by
+extrapolation. Top route 8 was built on views with 130 ps at TT and 110 ps at FF, taken from the
+library's drive strengths (a driver's edge at FF is about 0.42 of its edge at SS, and at TT 0.62), before
+the ratio above was measured. Its repair left that pin at 101.6 ps, over 80% of 110 ps, so it did not
+hold the fast corner's lower limit either.

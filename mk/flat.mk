@@ -79,3 +79,65 @@ $(FLAT_ESTIMATE_OUT)/top.v $(FLAT_ESTIMATE_OUT)/top.spef &: $(FLAT_ESTIMATE_ODB)
 flat-timing-estimate: $(FLAT_ESTIMATE_OUT)/top.v $(FLAT_ESTIMATE_OUT)/top.spef
 	@$(MAKE) --no-print-directory flat-timing FLAT_ENFORCE=0 FLAT_OUT=$(FLAT_ESTIMATE_OUT) FLAT_TOP_ESTIMATED=1 \
 	  FLAT_TOP_NETLIST=$(FLAT_ESTIMATE_OUT)/top.v FLAT_TOP_SPEF=$(FLAT_ESTIMATE_OUT)/top.spef
+
+# Bank views against flat timing at every bank input: the slack through each input, flat and through
+# the corner's view on the same top netlist and SPEF, setup at SS and hold at FF. Flat timing and the
+# views session of a corner run side by side.
+FLAT_BANK_VIEWS ?= $(BUILD)/bank/views
+VIEWS_FLAT_OUT ?= $(BUILD)/flat/views
+VIEWS_FLAT_TOLERANCE ?= 5
+
+.PHONY: views-flat views-flat-planted
+
+views-flat:
+	@mkdir -p $(VIEWS_FLAT_OUT)
+	@status=0; \
+	for corner in SS FF; do \
+	  case $$corner in (SS) view=slow;; (FF) view=fast;; esac; \
+	  flat=$(VIEWS_FLAT_OUT)/$${corner}_flat.txt; views=$(VIEWS_FLAT_OUT)/$${corner}_views.txt; \
+	  rm -f $$flat $$views; \
+	  VIEWS_CORNER=$$corner VIEWS_LIB_DIR=$(FLAT_LIB_DIR) VIEWS_TOP_NETLIST=$(FLAT_TOP_NETLIST) VIEWS_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  VIEWS_BANK_LIB=$(FLAT_BANK_VIEWS)/ldq_bank_$$view.lib VIEWS_SDC=$(FLAT_SDC) VIEWS_BANK_INPUT_SLACKS=$$views \
+	    timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/views_flat.tcl \
+	    > $(VIEWS_FLAT_OUT)/$${corner}_views.log 2>&1 & session=$$!; \
+	  $(MAKE) --no-print-directory flat-timing FLAT_CORNERS=$$corner FLAT_ENFORCE=0 FLAT_OUT=$(VIEWS_FLAT_OUT) \
+	    FLAT_BANK_INPUT_SLACKS=$$flat || { status=1; echo "views-flat: FAIL $$corner flat timing did not run through"; }; \
+	  wait $$session; result=$$?; \
+	  grep -h '^views_flat:' $(VIEWS_FLAT_OUT)/$${corner}_views.log; \
+	  if [ $$result -ne 0 ]; then \
+	    status=1; \
+	    grep -q '^views_flat: FAIL' $(VIEWS_FLAT_OUT)/$${corner}_views.log || tail -n 3 $(VIEWS_FLAT_OUT)/$${corner}_views.log; \
+	    echo "views-flat: FAIL $$corner views session stopped with status $$result, see $(VIEWS_FLAT_OUT)/$${corner}_views.log"; \
+	  fi; \
+	  $(PYTHON) scripts/views_flat_compare.py --tolerance $(VIEWS_FLAT_TOLERANCE) $$flat $$views || status=1; \
+	done; \
+	exit $$status
+
+# The same comparison with views written the old way, one model at an ideal input edge and scalar
+# checks, which must fail it. Only a failure on the gaps counts, not one of a step that did not run.
+VIEWS_FLAT_PLANTED := $(BUILD)/flat/planted
+VIEWS_FLAT_BANK_ODB ?= $(BUILD)/bank/final.odb
+
+views-flat-planted:
+	@mkdir -p $(VIEWS_FLAT_PLANTED)/views
+	@rm -f $(VIEWS_FLAT_PLANTED)/views/*.lib; \
+	for corner in slow fast; do \
+	  PLATFORM_DIR=$(CURDIR)/$(PLATFORM_COPY) BANK_ODB=$(VIEWS_FLAT_BANK_ODB) BANK_SPEF=$(FLAT_BANK_SPEF) \
+	  BANK_VIEWS=$(VIEWS_FLAT_PLANTED)/views BANK_LIBS="$(call bank_libraries,$$corner)" ABSTRACT_CORNER=$$corner \
+	  ABSTRACT_SLEWS=0 SDC_NO_DRIVERS=1 \
+	    openroad -exit -no_init -threads $(FLAT_THREADS) flow/bank/abstract.tcl > $(VIEWS_FLAT_PLANTED)/views/$$corner.log 2>&1 && \
+	  cp $(VIEWS_FLAT_PLANTED)/views/ldq_bank_$${corner}_at0.lib $(VIEWS_FLAT_PLANTED)/views/ldq_bank_$$corner.lib || \
+	  { tail -n 5 $(VIEWS_FLAT_PLANTED)/views/$$corner.log; echo "views-flat-planted: FAIL, no $$corner view written"; exit 1; }; \
+	done
+	@log=$(VIEWS_FLAT_PLANTED)/views_flat.log; \
+	$(MAKE) --no-print-directory views-flat FLAT_BANK_VIEWS=$(VIEWS_FLAT_PLANTED)/views VIEWS_FLAT_OUT=$(VIEWS_FLAT_PLANTED) \
+	  > $$log 2>&1; status=$$?; \
+	grep '^views_flat_compare: \(pass\|FAIL\)' $$log; \
+	if [ $$status -eq 0 ]; then \
+	  echo "views-flat-planted: FAIL, the comparison passed views written at an ideal input edge"; exit 1; \
+	elif grep -q '^views-flat: FAIL' $$log || grep '^views_flat_compare: FAIL' $$log | grep -qv 'above flat timing' \
+	    || ! grep -q '^views_flat_compare: FAIL .* above flat timing' $$log; then \
+	  echo "views-flat-planted: FAIL, the comparison did not run through, see $$log"; exit 1; \
+	else \
+	  echo "views-flat-planted: pass, the comparison failed as it must"; \
+	fi

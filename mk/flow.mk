@@ -45,7 +45,7 @@ BANK_CTS_INPUTS = $(BANK_SAVE)/place.stamp flow/bank/backend.mk flow/bank/cts_pr
 	flow/common/macro_clocks.tcl flow/common/clock_tree.tcl constraints/ldq_bank_func.sdc constraints/ldq_bank_io.sdc
 BANK_ROUTE_INPUTS = $(BANK_SAVE)/cts.stamp
 BANK_FINAL_INPUTS = $(BANK_SAVE)/route.stamp
-BANK_VIEWS_INPUTS = $(BANK_SAVE)/final.stamp flow/bank/abstract.tcl constraints/ldq_bank_func.sdc \
+BANK_VIEWS_INPUTS = $(BANK_SAVE)/final.stamp flow/bank/abstract.tcl flow/bank/view_tables.py constraints/ldq_bank_func.sdc \
 	constraints/ldq_bank_io.sdc
 BANK_VIEWS := $(BANK_SAVE)/views
 
@@ -142,31 +142,45 @@ bank-final: bank-route
 # Library files of one corner, as the ORFS configuration lists them
 bank_libraries = $$($(ORFS_BANK) DONT_USE_CELLS="$(BANK_DONT_USE)" print-$$(echo $(1) | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //')
 
-# Views for the top, one corner a session, since with both corners loaded the fast view takes
-# the slow clock-to-output. The constraints leave out the input drivers, which
-# write_timing_model would otherwise add into every arc.
+# Check tables of the views: the data inputs' transitions (ps) at which a model is written, and the
+# limit that each corner's view puts on those inputs, as the specification's budgets derive them.
+BANK_VIEW_SLEWS := 5 20 40 70 110 160
+BANK_INPUT_SLEW_LIMIT_slow := 150
+BANK_INPUT_SLEW_LIMIT_typical := 130
+BANK_INPUT_SLEW_LIMIT_fast := 110
+BANK_VIEW_SETTINGS := "VIEW_SLEWS=$(BANK_VIEW_SLEWS)" SLEW_LIMITS=$(BANK_INPUT_SLEW_LIMIT_slow)/$(BANK_INPUT_SLEW_LIMIT_typical)/$(BANK_INPUT_SLEW_LIMIT_fast)
+
+# Views of one corner from one database, one corner a session, since with both corners loaded the
+# fast view takes the slow clock-to-output. The constraints leave out the input drivers, which
+# write_timing_model would otherwise add into every arc. Arguments: corner, database, views folder,
+# SPEF or nothing, log.
+define bank_view
+PLATFORM_DIR=$(CURDIR)/$(PLATFORM_COPY) BANK_ODB=$(2) $(if $(4),BANK_SPEF=$(4)) BANK_VIEWS=$(3) \
+  BANK_LIBS="$(call bank_libraries,$(1))" ABSTRACT_CORNER=$(1) ABSTRACT_SLEWS="$(BANK_VIEW_SLEWS)" SDC_NO_DRIVERS=1 \
+  openroad -exit -no_init -threads $(BANK_THREADS) flow/bank/abstract.tcl > $(5) 2>&1 && \
+  $(PYTHON) flow/bank/view_tables.py --library ldq_bank_$(1) --limit $$(case $(1) in (slow) echo $(BANK_INPUT_SLEW_LIMIT_slow);; (typical) echo $(BANK_INPUT_SLEW_LIMIT_typical);; (fast) echo $(BANK_INPUT_SLEW_LIMIT_fast);; esac) \
+    --out $(3)/ldq_bank_$(1).lib $(foreach slew,$(BANK_VIEW_SLEWS),$(slew)=$(3)/ldq_bank_$(1)_at$(slew).lib) >> $(5) 2>&1 || \
+  { tail -20 $(5); exit 1; }
+endef
+
 bank-views: bank-final
 	@mkdir -p $(BANK_VIEWS)
-	@if $(STAMP) check $(BANK_VIEWS)/views.stamp $(BANK_SETTINGS) -- $(BANK_VIEWS_INPUTS); then \
+	@if $(STAMP) check $(BANK_VIEWS)/views.stamp $(BANK_SETTINGS) $(BANK_VIEW_SETTINGS) -- $(BANK_VIEWS_INPUTS); then \
 	  echo "bank-views: inputs unchanged, $(BANK_VIEWS) kept"; \
 	else \
 	  rm -f $(BANK_VIEWS)/views.stamp && \
 	  for corner in slow fast typical; do \
-	    PLATFORM_DIR=$(CURDIR)/$(PLATFORM_COPY) BANK_ODB=$(BANK_SAVE)/final.odb BANK_SPEF=$(BANK_SAVE)/final.spef \
-	    BANK_VIEWS=$(BANK_VIEWS) BANK_LIBS="$(call bank_libraries,$$corner)" ABSTRACT_CORNER=$$corner SDC_NO_DRIVERS=1 \
-	    openroad -exit -no_init -threads $(BANK_THREADS) flow/bank/abstract.tcl > $(BANK_VIEWS)/$$corner.log 2>&1 || \
-	    { tail -20 $(BANK_VIEWS)/$$corner.log; exit 1; }; \
-	    grep -h "^worst slack" $(BANK_VIEWS)/$$corner.log | sed "s/^/bank-views: $$corner /"; \
+	    $(call bank_view,$${corner},$(BANK_SAVE)/final.odb,$(BANK_VIEWS),$(BANK_SAVE)/final.spef,$(BANK_VIEWS)/$$corner.log); \
+	    grep -h "^worst slack\|^view_tables" $(BANK_VIEWS)/$$corner.log | sed "s/^/bank-views: $$corner /"; \
 	  done && \
-	  $(STAMP) write $(BANK_VIEWS)/views.stamp $(BANK_SETTINGS) -- $(BANK_VIEWS_INPUTS); \
+	  $(STAMP) write $(BANK_VIEWS)/views.stamp $(BANK_SETTINGS) $(BANK_VIEW_SETTINGS) -- $(BANK_VIEWS_INPUTS); \
 	fi
 
 # Early views from the placed bank, for the top's floorplan
 bank-abstract: bank-place
 	@for corner in slow fast typical; do \
-	  PLATFORM_DIR=$(CURDIR)/$(PLATFORM_COPY) BANK_ODB=$(BANK_SAVE)/place.odb BANK_VIEWS=$(BANK_SAVE) \
-	  BANK_LIBS="$(call bank_libraries,$$corner)" ABSTRACT_CORNER=$$corner SDC_NO_DRIVERS=1 \
-	  openroad -exit -no_init -threads $(BANK_THREADS) flow/bank/abstract.tcl || exit 1; \
+	  $(call bank_view,$${corner},$(BANK_SAVE)/place.odb,$(BANK_SAVE),,$(BANK_SAVE)/abstract_$$corner.log); \
+	  grep -h "^view_tables" $(BANK_SAVE)/abstract_$$corner.log; \
 	done
 
 # Clock tree of the routed bank at each corner. Sign-off holds clock pin slew to 60 ps at the
@@ -228,3 +242,20 @@ check-faults: bank-place
 	done
 
 ci-flow: platform bank-place check-macros check-floorplan
+
+# The join must refuse models that differ outside their checks: one placed model gets another pin
+# capacitance, and the join has to fail on it.
+VIEW_TABLES_PLANTED := $(BUILD)/bank/view_tables_planted
+.PHONY: view-tables-planted
+view-tables-planted: $(BUILD)/bank/ldq_bank_slow.lib
+	@rm -rf $(VIEW_TABLES_PLANTED) && mkdir -p $(VIEW_TABLES_PLANTED)
+	@for slew in $(BANK_VIEW_SLEWS); do cp $(BUILD)/bank/ldq_bank_slow_at$$slew.lib $(VIEW_TABLES_PLANTED)/; done
+	@sed -i '0,/capacitance : [0-9.]*;/s//capacitance : 9.9999;/' $(VIEW_TABLES_PLANTED)/ldq_bank_slow_at40.lib
+	@if cmp -s $(BUILD)/bank/ldq_bank_slow_at40.lib $(VIEW_TABLES_PLANTED)/ldq_bank_slow_at40.lib; then \
+	  echo "view-tables-planted: FAIL the fault was not planted"; exit 1; fi
+	@if $(PYTHON) flow/bank/view_tables.py --library planted --limit 150 --out $(VIEW_TABLES_PLANTED)/joined.lib \
+	    $(foreach slew,$(BANK_VIEW_SLEWS),$(slew)=$(VIEW_TABLES_PLANTED)/ldq_bank_slow_at$(slew).lib); then \
+	  echo "view-tables-planted: FAIL the join took models that differ outside their checks"; exit 1; \
+	else \
+	  echo "view-tables-planted: pass, the join refused the planted model"; \
+	fi

@@ -30,6 +30,8 @@ handoff_check_libraries_ldq_top = $$($(ORFS_TOP) print-WC_NLDM_LIB_FILES | sed '
 HANDOFF_OPEN_LAYERS_ldq_top := M7
 
 HANDOFF_SUPPLY_LAYER_ldq_bank := M5
+HANDOFF_SLEWS_ldq_bank = $(BANK_VIEW_SLEWS)
+HANDOFF_SLEWS_ldq_top :=
 HANDOFF_SUPPLY_LAYER_ldq_top := M9
 HANDOFF_BANK_VIEW_FILES := $(addprefix $(BANK_VIEWS)/ldq_bank_,slow.lib typical.lib fast.lib)
 
@@ -86,14 +88,21 @@ $(HANDOFF)/$(1)/$(1).lef: $$($(1)_SNAPSHOT) $(HANDOFF)/$(1)/$(1)_pins.tsv $(HAND
 	mv $$@.part $$@
 	$(call handoff_record,$$@,abstract,)
 
-# One corner a session, from the functional constraints without input drivers
+# One corner a session, from the functional constraints with drivers on the data inputs alone. The
+# bank's model takes check tables over input transition, as its views for the top do.
 $(HANDOFF)/$(1)/$(1)_%.lib: $$($(1)_SNAPSHOT) $(HANDOFF)/$(1)/$(1).spef $(HANDOFF_SCRIPTS)/timing_model.tcl \
-		constraints/$(1)_func.sdc constraints/$(1)_io.sdc
+		flow/bank/view_tables.py constraints/$(1)_func.sdc constraints/$(1)_io.sdc
 	HANDOFF_ODB=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_LIBS="$$(call handoff_libraries_$(1),$$*)" \
 	  HANDOFF_MODE_SDC=constraints/$(1)_func.sdc HANDOFF_DESIGN=$(1) HANDOFF_LIBRARY=$(1)_$$* HANDOFF_LIB=$$@.part \
+	  HANDOFF_SLEWS="$(HANDOFF_SLEWS_$(1))" \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/timing_model.tcl > $(HANDOFF_LOGS)/$(1)_$$*.lib.log 2>&1 \
 	  || { tail -5 $(HANDOFF_LOGS)/$(1)_$$*.lib.log; exit 1; }
-	@grep -h "^timing_model:\|^worst slack" $(HANDOFF_LOGS)/$(1)_$$*.lib.log | sed "s/^/$(1) $$*: /"
+	$(if $(HANDOFF_SLEWS_$(1)),$(PYTHON) flow/bank/view_tables.py --library $(1)_$$* \
+	  --limit $$(BANK_INPUT_SLEW_LIMIT_$$(call handoff_corner,$$*)) --out $$@.part \
+	  $(foreach slew,$(HANDOFF_SLEWS_$(1)),$(slew)=$$@.part_at$(slew)) >> $(HANDOFF_LOGS)/$(1)_$$*.lib.log \
+	  || { tail -5 $(HANDOFF_LOGS)/$(1)_$$*.lib.log; exit 1; })
+	@grep -h "^timing_model:\|^worst slack\|^view_tables" $(HANDOFF_LOGS)/$(1)_$$*.lib.log | sed "s/^/$(1) $$*: /"
+	rm -f $$@.part_at*
 	mv $$@.part $$@
 	$(call handoff_record,$$@,liberty,$$(HANDOFF_CORNER_LABEL_$$*))
 

@@ -55,6 +55,7 @@ else
 fi
 
 step top-synth make top-synth
+step view-tables-planted make view-tables-planted
 signoff_step bank-early signoff/ldq_bank.toml --early build/bank/place.odb -j 4 --out build/ci/signoff-bank-early
 signoff_step top-early signoff/ldq_top.toml --early build/top/synth.v -D bank_views=build/bank -j 4 --out build/ci/signoff-top-early
 

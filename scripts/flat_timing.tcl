@@ -307,6 +307,56 @@ if {[info exists ::env(FLAT_BANK_DRIVERS)] && $::env(FLAT_BANK_DRIVERS) ne ""} {
   }
 }
 
+# Worst slack through every bank input, for the comparison with the bank's views
+# Each input gets its own path search. The slack property of the cells behind an input is no
+# substitute, since on the broadcast inputs (flush, retire, valid) it read up to 50 ps above the
+# worst path through them.
+if {[info exists ::env(FLAT_BANK_INPUT_SLACKS)] && $::env(FLAT_BANK_INPUT_SLACKS) ne ""} {
+  set started [clock milliseconds]
+  set input_slacks {}
+  set unconstrained {max 0 min 0}
+  set input_count ""
+  foreach bank $banks {
+    set inputs {}
+    foreach pin [get_pins $bank/* -filter "direction == input"] {
+      if {[get_full_name $pin] ne "$bank/clk"} { lappend inputs $pin }
+    }
+    if {$input_count eq ""} { set input_count [llength $inputs] }
+    if {[llength $inputs] != $input_count} { fail "bank input slacks: $bank has [llength $inputs] inputs, u_bank0 $input_count" }
+    foreach pin $inputs {
+      set worst {}
+      foreach path_end [find_timing_paths -path_delay min_max -through $pin] {
+        set side [$path_end min_max]
+        set slack [get_property $path_end slack]
+        if {![dict exists $worst $side] || $slack < [dict get $worst $side]} { dict set worst $side $slack }
+      }
+      set row [list [get_full_name $pin]]
+      foreach side {max min} {
+        if {[dict exists $worst $side]} {
+          lappend row [format %.2f [dict get $worst $side]]
+        } else {
+          dict incr unconstrained $side
+          lappend row unconstrained
+        }
+      }
+      lappend input_slacks $row
+    }
+  }
+  if {![llength $input_slacks]} { fail "bank input slacks: no bank inputs found" }
+
+  set handle [open $::env(FLAT_BANK_INPUT_SLACKS) w]
+  puts $handle "# source flat"
+  puts $handle "# corner $corner"
+  puts $handle "# reference clk [dict get $references clk]"
+  puts $handle "# pin slack_max_ps slack_min_ps"
+  foreach row $input_slacks {
+    puts $handle [join $row " "]
+  }
+  close $handle
+  note [format "bank inputs   %d written, unconstrained %d setup %d hold, %.1f s" [llength $input_slacks] \
+    [dict get $unconstrained max] [dict get $unconstrained min] [expr {([clock milliseconds] - $started) / 1000.0}]]
+}
+
 # Sign-off figures for the same corner
 set signoff_json [setting FLAT_SIGNOFF_JSON]
 if {[file exists $signoff_json]} {

@@ -24,7 +24,14 @@ report_worst_slack -min
 
 # The model takes the clock from the port, so the top adds its own tree latency.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ldq_bank_$corner -cell_name ldq_bank $views/ldq_bank_$corner.lib
+
+# One model per input transition on the data inputs, joined into check tables afterwards. The
+# clock port gets no transition, since the model would carry it into every arc.
+set data_inputs [all_inputs -no_clocks]
+foreach slew $::env(ABSTRACT_SLEWS) {
+  set_input_transition $slew $data_inputs
+  write_timing_model -library_name ldq_bank_$corner -cell_name ldq_bank $views/ldq_bank_${corner}_at$slew.lib
+}
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ldq_bank.lef
