@@ -258,7 +258,7 @@ on whatever edge the top's wires give it, so its checks are tables over the inpu
      - delay and transition tables over the output load. Sign-off loads each output with 5 fF.
    * - ``ldq_bank``
      - setup and hold checks are tables over the pin's transition from 5 to 160 ps. Each data input
-       carries a ``max_transition`` of 150 ps at SS, 130 ps at TT and 110 ps at FF.
+       carries a ``max_transition`` of 150 ps at every corner.
      - ideal edge, no driver (``clk``)
      - delay and transition tables over the output load
 

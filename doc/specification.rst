@@ -1085,3 +1085,11 @@ extrapolation. Top route 8 was built on views with 130 ps at TT and 110 ps at FF
 library's drive strengths (a driver's edge at FF is about 0.42 of its edge at SS, and at TT 0.62), before
 the ratio above was measured. Its repair left that pin at 101.6 ps, over 80% of 110 ps, so it did not
 hold the fast corner's lower limit either.
+
+``make views-flat`` holds the views to flat timing. On the same top netlist and SPEF it takes, at every
+bank data input, the slack of the worst path through the input, once flat and once through the views,
+setup at SS and hold at FF. It fails where the views read more than 5 ps above flat timing, the margin to
+which the first ECO repairs setup and hold through the views, so that an error of the views within it is
+covered by that repair. Views written at an ideal edge must fail it (``make views-flat-planted``). The
+tabled views of top route 8 fail it too, by 5.9 to 21.2 ps at SS setup and 10.3 to 14.8 ps at FF hold,
+because ``write_timing_model`` leaves the bank's 5% derates out of its check values (runs/top_route_8).

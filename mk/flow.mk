@@ -146,8 +146,8 @@ bank_libraries = $$($(ORFS_BANK) DONT_USE_CELLS="$(BANK_DONT_USE)" print-$$(echo
 # limit that each corner's view puts on those inputs, as the specification's budgets derive them.
 BANK_VIEW_SLEWS := 5 20 40 70 110 160
 BANK_INPUT_SLEW_LIMIT_slow := 150
-BANK_INPUT_SLEW_LIMIT_typical := 130
-BANK_INPUT_SLEW_LIMIT_fast := 110
+BANK_INPUT_SLEW_LIMIT_typical := 150
+BANK_INPUT_SLEW_LIMIT_fast := 150
 BANK_VIEW_SETTINGS := "VIEW_SLEWS=$(BANK_VIEW_SLEWS)" SLEW_LIMITS=$(BANK_INPUT_SLEW_LIMIT_slow)/$(BANK_INPUT_SLEW_LIMIT_typical)/$(BANK_INPUT_SLEW_LIMIT_fast)
 
 # Views of one corner from one database, one corner a session, since with both corners loaded the

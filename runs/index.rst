@@ -299,3 +299,23 @@ cause of each change.
      - 0 (router), 0 (deck)
      - 68,826 die, 3,016 cells
      - release_2_0
+   * - release 2.0's tree rebuilt on two machines: stage checksums compared
+     - a6ff18a
+     - this machine through global route; other machine through sign-off (SIGNOFF PASS, setup +21.4)
+     - +20.0 (global route, views)
+     - 
+     - +1.8 (FF, global route)
+     - 0
+     - 
+     - 
+     - rebuild_2_0
+   * - top route 8: bank views with check tables over input transition
+     - cddea39
+     - first ECO; views against flat timing fail (up to +21.2 ps setup at SS, +14.8 ps hold at FF)
+     - +9.1 (flat)
+     - 0
+     - -6.6 (FF, flat)
+     - 0
+     - 0 (router)
+     - 68,826 die
+     - top_route_8

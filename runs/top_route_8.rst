@@ -1,0 +1,188 @@
+Top route 8: the top on bank views with check tables over input transition
+============================================================================
+
+Commit cddea39, built target by target in one work area from an empty ``build/``: the bank (identical
+to bank route 4, ``cts.odb`` 6e68439796b223cfe6e493a073f8fdf0), its views, and the top from synthesis.
+
+Cause
+-----
+
+Until release 2.0 the bank's views were written at an ideal input edge, so each input's setup and hold
+check was one value taken at 0 ps. The top reached the bank's pins with edges of up to 295 ps at SS,
+and only flat timing saw what a slow edge costs inside the bank. The second ECO patched it pin by pin with
+output delays calibrated to flat slack.
+
+Change
+------
+
+- ``flow/bank/abstract.tcl`` writes one model per input transition (5, 20, 40, 70, 110 and 160 ps on the
+  data inputs, none on ``clk``), and ``flow/bank/view_tables.py`` joins them into check tables over
+  ``constrained_pin_transition``. It fails on models that differ anywhere but in their check values
+  (``make view-tables-planted``, in CI). The six models differ only in the checks, so the output arcs do
+  not depend on the input edge.
+- Each data input carries ``max_transition``: 150 ps at SS, 130 ps at TT and 110 ps at FF in this run.
+- The top's hand-off Liberty is written with the constraints' ``BUFx2_ASAP7_75t_L`` on its data inputs and
+  no driver on its clock ports.
+
+What the tables hold (bank route 4, SS): against a 5 ps edge, a 70 ps edge costs 20.0 to 21.4 ps of setup
+and a 160 ps edge 37.2 to 40.3 ps over the 326 setup tables; the hold checks move by as much the other
+way. A table and the flat netlist of a small test block agreed within 0.5 ps at interpolated edges.
+
+Results
+-------
+
+Bank input transitions (``scripts/bank_input_slews.tcl``), 1,344 data inputs, global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - At global route
+     - Release 2.0 tree, rebuilt here
+     - Top route 8
+   * - Setup at SS through the views
+     - +20.0 ps (ideal-edge views)
+     - +28.3 ps (tables)
+   * - Hold at FF through the views
+     - +1.8 ps
+     - +0.5 ps
+   * - Inputs over 60 ps at SS
+     - 660
+     - 406
+   * - Inputs over 150 ps at SS
+     - 58
+     - 0
+   * - Worst input at SS
+     - 295.3 ps (``u_bank4/chk_valid``)
+     - 107.4 ps (``u_bank5/ins_age[10]``)
+   * - Worst input at FF
+     - 139.4 ps
+     - 101.6 ps (``u_bank6/ins_set[2]``)
+   * - Overflow
+     - 0
+     - 0
+
+Route 7's databases are not on this machine, so the release 2.0 tree's figures come from its rebuild
+through global route (runs/rebuild_2_0), whose global route reads the figures recorded for route 7. By pin group, at
+SS (median, 90th percentile and worst, ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 36 36
+
+   * - Group
+     - Pins
+     - Release 2.0 tree, global route
+     - Top route 8 after its first ECO, extracted
+   * - ``chk_*``
+     - 496
+     - 59.4, 109.1, 295.3
+     - 45.1, 82.9, 113.4
+   * - ``flush_*``
+     - 104
+     - 79.4, 129.5, 216.3
+     - 42.2, 75.6, 99.4
+   * - ``ins_*``
+     - 592
+     - 57.2, 126.0, 226.5
+     - 46.6, 79.0, 115.1
+   * - ``ret_*``
+     - 104
+     - 51.7, 102.1, 174.6
+     - 45.7, 74.3, 107.7
+   * - ``rst_n``
+     - 8
+     - 52.4, 79.5, 95.2
+     - 38.4, 76.8, 83.7
+   * - ``scan_*``
+     - 40
+     - 41.3, 99.5, 125.6
+     - 22.2, 40.2, 48.2
+
+At FF the release 2.0 tree's worst was 139.4 ps and route 8's is 83.2 ps.
+
+At placement the release 2.0 tree still had broadcast nets at up to 911 ps at SS (``ret_age``), which the
+tree stage's repair took down later. With the limit in the views the placement's repair already held
+every bank input to 117.5 ps.
+
+::
+
+   [INFO DRT-0199]   Number of violations = 0.       (14 passes, 1 h 25 min 52 s on 12 threads, other work beside)
+   Total wire length = 412720 um.
+   [INFO FLW-0931] eco before: setup 16.3 ps, hold -0.5 ps, 9 clock pins over 57 ps
+   [INFO FLW-0933] eco: 17 new or resized cells, 34 nets to route again
+
+The first ECO's session read +16.3 ps of setup before repair, where route 7's read +7.6 ps. It inserted
+five hold buffers (hold -3.6 ps to +5.1 ps in its session), stepped up one clock buffer, found no setup
+violation, and routed its 34 nets in one attempt in 46 min 56 s. None of the DRT-1231 stops of routes 6
+and 7 occurred, so this run says nothing new about their cause.
+
+::
+
+   [INFO RSZ-0098] No setup violations found
+   [INFO FLW-0933] eco: 17 new or resized cells, 34 nets to route again
+   5_4_eco_route: routed in attempt 1
+
+After the first ECO, on its extraction (``flow/top/eco2_extract.tcl``) and the flow's constraints, the
+worst bank input is 115.1 ps at SS and 83.2 ps at FF, and 401 of the 1,344 are over 60 ps at SS.
+
+Views against flat timing
+-------------------------
+
+``make views-flat`` on the first ECO's netlist and extraction (``5_5_eco2_in.v`` and ``.spef``, the
+sign-off constraints ``constraints/ldq_top_func.sdc``) fails at both judged corners:
+
+::
+
+   flat_timing: SS setup WNS 9.1 ps TNS 0.0 ps 0 violating, hold WNS 20.1 ps TNS 0.0 ps 0 violating
+   views_flat_compare: gap views - flat (ps): largest +21.2, 90% +11.2, median +8.9, 10% +7.3, smallest +5.9
+   views_flat_compare: FAIL SS setup: 1304 of 1304 bank inputs read more than 5 ps above flat timing through the views (largest +21.2 ps at u_bank2/flush_age[7])
+   flat_timing: FF setup WNS 253.3 ps TNS 0.0 ps 0 violating, hold WNS -6.6 ps TNS -29.4 ps 7 violating
+   views_flat_compare: gap views - flat (ps): largest +14.8, 90% +13.8, median +12.2, 10% +11.0, smallest +10.3
+   views_flat_compare: FAIL FF hold: 1336 of 1336 bank inputs read more than 5 ps above flat timing through the views (largest +14.8 ps at u_bank4/ins_tag[4])
+
+.. list-table:: Views minus flat slack at the bank inputs (ps)
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Views, top
+     - SS setup, largest
+     - SS setup, median
+     - FF hold, largest
+     - FF hold, median
+   * - Ideal edge (release 2.0's way), estimated top of the release 2.0 tree
+     - +64.4
+     - +25.4
+     - +12.7
+     - +5.1
+   * - Tables, the same estimated top
+     - +21.3
+     - +8.4
+     - +16.4
+     - +13.2
+   * - Tables, top route 8 after its first ECO, extracted
+     - +21.2
+     - +8.9
+     - +14.8
+     - +12.2
+
+The tables removed most of the setup gap and its spread, and the gap that is left is nearly the same at
+every pin. ``write_timing_model`` writes check values without the bank's 5% cell and net derates, which
+the bank's constraints set and flat timing applies inside the bank, and the top's 10% derate on the view
+touches its delay arcs only, not its checks. On one pin the view's setup at a 148.5 ps edge was 72.81 ps,
+and the same path in the bank read 72.8 ps without the derates and 92.3 ps with them. With flat timing's
+derates on the bank cells and nets removed, the estimated top's gaps became -5.0 to -17.4 ps at SS setup
+and +2.1 to +7.3 ps at FF hold. The rest comes from the view's ideal edge at ``clk``, where the top's tree
+gives about 25 ps at SS. The first is to be fixed in the views; the second needs a measured allowance or
+a second table axis.
+
+The flat hold misses at FF after the first ECO are seven scan shift paths inside the top (``u_regport``
+counters into the ``SI`` pins of ``u_regport`` and ``u_merge`` registers), which the first ECO's session
+read at +5.1 ps before its route. The second ECO exists to repair such moves.
+
+Not run
+-------
+
+The second ECO, the final stage, sign-off and the rest of the own checks were not run on route 8 in this
+session. Its views are superseded in any case: the limits are now 150 ps at every corner, and the views
+are to carry the bank's derates, so the next top is built from synthesis again.

@@ -9,13 +9,31 @@ and a register port with mode bits and event counters. Each bank keeps its load 
 
 ![ldq_top after routing (release 2.0, the same database as top route 7 after its second ECO; runs/release_2_0)](runs/ldq_top_final.png)
 
-**Release 2.0 is commit 525a836, and the design is signed off at both levels.** Its `make signoff`, run
+**Release 2.0 is commit 525a836, and it is the signed-off release.** Its `make signoff`, run
 in one go in a fresh clone from an empty `build/`, rebuilt both levels from RTL to GDS and ended in
 SIGNOFF PASS at `ldq_bank` (30 checks) and at `ldq_top` (30 checks), with every one of the project's own
-checks passing and the hand-off views written, in 5 h 18 min 37 s (runs/release_2_0). It rebuilt the databases
-of top route 7 (runs/top_eco_5) exactly, so the figures below hold for both. Release 1.0 (commit 328e1f8)
-was signed off at the bank only; its top failed on hold at FF, slew, the clock tree's slew and port skew,
-and IR drop (runs/release_1_0, Release notes).
+checks passing and the hand-off views written, in 5 h 18 min 37 s (runs/release_2_0). On the machine
+that built top route 7 (runs/top_eco_5) it rebuilt route 7's databases exactly, so the figures below hold
+for both, and a later machine repeats its global route. They hold on that machine only: on another
+machine of the same kind the bank rebuilt exactly but the top did not, from its synthesis database on,
+and it signed off with +21.4 ps of setup at SS, +7.2 ps of hold at FF and +4.7 ps of flat setup
+(runs/rebuild_2_0). Release 1.0 (commit 328e1f8) was signed off at the bank only;
+its top failed on hold at FF, slew, the clock tree's slew and port skew, and IR drop (runs/release_1_0,
+Release notes).
+
+**Since release 2.0 the bank's views time each input on the edge that the top gives it** (commit cddea39,
+runs/top_route_8). Release 2.0's views took every input's setup and hold check at an ideal edge, so a slow
+edge at a bank input cost setup that only flat timing saw, and the second ECO patched that pin by pin.
+The views now hold each check as a table over the input transition, from 5 to 160 ps, and give every data
+input a transition limit, which the top's repair holds and sign-off's electrical check judges. The top's
+hand-off Liberty now drives its data inputs from the constraints' `BUFx2_ASAP7_75t_L`. A new own check,
+`make views-flat`, compares the slack through the views with flat timing at each of the 1,344 bank
+inputs, and fails the tabled views too: `write_timing_model` leaves the bank's 5% derates out of its
+check values, so the views still read up to 21.2 ps above flat timing in setup at SS and 14.8 ps in hold
+at FF (top route 8 after its first ECO). That miss stands in `signoff/pending`, and release 2.1 has not
+been made. Top route 8, built on the tabled views, reached its first ECO with no bank input over 150 ps
+(295 ps in the release 2.0 tree at global route), flat setup +9.1 ps at SS, and seven top scan paths
+up to 6.6 ps short of hold at FF for the second ECO to repair (runs/top_route_8).
 
 Since release 1.0, the flow builds the top's clock tree anew, gives the top a grid sized for the banks' current,
 and repairs the routed top by two scripted ECO stages (top route 7, runs/top_ir_1 and runs/top_eco_5; the
@@ -60,6 +78,8 @@ coverage check at both levels.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in release 2.0's `make signoff` from an empty `build/` (the databases of top route 7); release 1.0: SIGNOFF OPEN, 27 passed | release_2_0, top_eco_5, release_1_0 |
 | Top setup at SS with OCV | slack >= 0 | +7.1 ps (+148.0 at TT, +218.4 at FF), TNS 0; flat timing +7.1 ps at SS, +218.4 ps at FF | release_2_0, top_eco_5 |
 | Top hold at SS and FF | slack >= 0 | +6.9 ps at FF, +14.7 ps at TT, +25.8 ps at SS; flat timing +6.1 ps at FF, +21.9 ps at SS | release_2_0, top_eco_5 |
+| Bank views against flat timing | at most 5 ps above flat slack at every bank input, setup at SS and hold at FF | open: +5.9 to +21.2 ps at SS setup, +10.3 to +14.8 ps at FF hold (tabled views, top route 8 after its first ECO); listed in `signoff/pending` | top_route_8 |
+| Bank input transition | 150 ps at every corner | worst 115.1 ps at SS and 83.2 ps at FF (top route 8 after its first ECO); 295.3 ps at SS in the release 2.0 tree at global route | top_route_8 |
 | Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,130 placed cells on the final database | release_2_0, top_eco_5 |
 | Top SLVT share | at most 25% of cells | 18.1% on the final database | release_2_0, top_eco_5 |
 | Top DRC, LVS, routing | clean | 0 router violations (13 passes in the route, 8 and 7 in the ECOs' last route attempts); signoff drc, lvs and routing pass | release_2_0, top_eco_5 |
@@ -79,7 +99,8 @@ coverage check at both levels.
 
 ## Open items and known weaknesses
 
-- No sign-off item is open at either level, so `signoff/pending` is gone. `make signoff` from an empty
+- No item of the `signoff` command is open at either level in release 2.0. `signoff/pending` holds one
+  row of the project's own, `views_flat`, for the views' check against flat timing. `make signoff` from an empty
   `build/` took 5 h 18 min 37 s on this machine, with other work beside it for its first hour and a half
   (runs/release_2_0); the top's detailed route and two ECO stages are 3 h 04 min of it.
 - The tree stage's estimate takes the clock wires on M5, and the routed ones run largely on M2 to M4 with
@@ -109,18 +130,23 @@ coverage check at both levels.
   limit of route 4; sign-off's electrical check passes in route 6.
 - Each bank's own multiplexers were held beside their banks in one trial and made the wiring worse
   (runs/top_route_4), so the placer keeps them between the ports and the banks.
-- The bank's views are written at an ideal input slew, so a slow edge at a bank input costs setup that only
-  flat timing shows: an `INVx1` driving 15.7 fF to `u_bank7` put 218 ps on the pin, and the path read
-  +41.7 ps through the views and -17.3 ps flat. Of the 1,360 bank inputs, 623 see more than 60 ps at SS.
-  Flat timing went from -15.8 ps (repeaters over 60 ps on nets within 10 ps, runs/top_eco_2) to -9.7 ps
-  (within 40 ps) and -4.9 ps (with a setup margin of 25 ps through the views, runs/top_eco_3). Of the nets
-  given a repeater under 100 ps, 16 of 22 lost flat slack through that ECO, and the views read up to 46 ps
-  above flat timing at the bank inputs. The second ECO now puts repeaters only where the inputs are over 150 ps (11
-  nets) and repairs the other listed inputs to their flat slack, through output delays calibrated to it
-  in the ECO's session: flat timing reads +14.1 ps at SS (runs/top_eco_4) and +7.1 ps in route 7
-  (runs/top_eco_5). The views themselves are still
-  written at an ideal input slew; views written with the slew that the top's wires put on the bank's
-  inputs would remove the gap at its cause, and change the top from synthesis on.
+- The bank's views hold each input's setup and hold check as a table over the input transition (5 to
+  160 ps), but their values leave out the bank's own 5% derates, which `write_timing_model` does not
+  apply to checks, and they take the clock at `clk` as an ideal edge. `make views-flat` on top route 8
+  after its first ECO reads the views above flat timing at every bank input, by 5.9 to 21.2 ps in setup
+  at SS and 10.3 to 14.8 ps in hold at FF. On an estimated top of the release 2.0 tree, release 2.0's
+  views read up to 64.4 ps above in setup (median 25.4 ps) and the tables up to 21.3 ps (median 8.4 ps). With flat timing's bank derates removed the gaps became -5.0 to
+  -17.4 ps and +2.1 to +7.3 ps, so the derates are most of it. The check stays failing, in
+  `signoff/pending`, until the views carry them. The second ECO still gives the bank inputs within 40 ps
+  of setup their flat slack through calibrated output delays.
+- The transition limits of top route 8's views were 150 ps at SS, 130 ps at TT and 110 ps at FF. At global
+  route a pin at the end of a long wire kept 0.97 of its SS edge at FF (101.6 ps), which the repair left
+  over 80% of the FF limit, so the limits are now 150 ps at every corner (Specification, section Input
+  transition at the bank). The views also gave the supply pins a limit, which no timer reads.
+- A rebuild of release 2.0 on another machine of the same kind differed from this machine's in the top's
+  synthesis database, which was not explained (runs/rebuild_2_0). The top's global-route database also
+  differs between two runs here at 6 threads, in the order of stored pins only, so `make stage-checksums`
+  gives each database's DEF checksum as well.
 - Every guard of the ECO stages, of flat timing's list of bank inputs and of the IR check's spread model
   has now been seen failing on a planted fault: FLW-0942 and FLW-0949 (runs/top_eco_4), FLW-0994 to
   FLW-0997 and both failures of the route loop (runs/top_eco_5), and FLW-0946, 0947, 0950, 0991, 0992,
@@ -183,6 +209,9 @@ calls it.
 | `make xprop`, `scan-sim-bank`, `scan-sim-top`, `scan-sim-bank-planted`, `scan-sim-top-planted` | four-state reset simulation, scan shift simulation through every chain, and the same with a planted inverted link, which must fail exactly its chain |
 | `make top-clock-report`, `check-vt-bank`, `check-vt-top` | the top's clock tree at each corner, the SLVT share of both final databases |
 | `make flat-timing` | flat timing of the top with the eight banks linked in, at SS and FF |
+| `make views-flat`, `views-flat-planted` | slack through the bank's views against flat timing at every bank input, setup at SS and hold at FF, failing on a gap over 5 ps; and the same with views written at an ideal input edge, which must fail |
+| `make view-tables-planted` | the join of the bank's models into check tables, given a model that differs outside its checks, which it must refuse |
+| `make stage-checksums` | md5 of every saved stage of both levels, and of each database's DEF, in `build/checksums.txt` |
 | `make top-ir`, `top-ir-planted` | the project's own static IR check of the top at the worst point of the banks' M5 pin straps, with each bank's current drawn along them, and the same check at four times the bank power, which must fail |
 | `make guards-top`, `guards-flat`, `guards-ir` | planted faults for the guards of the ECO stages, of flat timing's list of bank inputs and of the IR check's spread model, on a top taken through both ECO stages; each case passes only if its guard stops the step (outside CI) |
 | `make handoff` | the hand-off views of both levels from the final databases, under `build/handoff/` with a MANIFEST |
