@@ -1093,3 +1093,9 @@ which the first ECO repairs setup and hold through the views, so that an error o
 covered by that repair. Views written at an ideal edge must fail it (``make views-flat-planted``). The
 tabled views of top route 8 fail it too, by 5.9 to 21.2 ps at SS setup and 10.3 to 14.8 ps at FF hold,
 because ``write_timing_model`` leaves the bank's 5% derates out of its check values (runs/top_route_8).
+The views therefore take every check value from the timer's slack at a zero input delay, with the
+derates and without clock uncertainty (setup is the period less the setup slack, hold the negated hold
+slack), after the same values without derates have matched the models within 0.05 ps. On an estimated
+top these views pass at SS setup (4.7 to 17.4 ps below flat) and fail at FF hold on 668 of 1,336 inputs,
+by up to 7.5 ps. The residue follows the clock edge at each bank's ``clk``, which the views take as ideal
+and the top's tree makes 13.6 to 29 ps at FF.

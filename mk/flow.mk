@@ -45,7 +45,7 @@ BANK_CTS_INPUTS = $(BANK_SAVE)/place.stamp flow/bank/backend.mk flow/bank/cts_pr
 	flow/common/macro_clocks.tcl flow/common/clock_tree.tcl constraints/ldq_bank_func.sdc constraints/ldq_bank_io.sdc
 BANK_ROUTE_INPUTS = $(BANK_SAVE)/cts.stamp
 BANK_FINAL_INPUTS = $(BANK_SAVE)/route.stamp
-BANK_VIEWS_INPUTS = $(BANK_SAVE)/final.stamp flow/bank/abstract.tcl flow/bank/view_tables.py constraints/ldq_bank_func.sdc \
+BANK_VIEWS_INPUTS = $(BANK_SAVE)/final.stamp flow/bank/abstract.tcl flow/bank/view_checks.tcl flow/bank/view_tables.py constraints/ldq_bank_func.sdc \
 	constraints/ldq_bank_io.sdc
 BANK_VIEWS := $(BANK_SAVE)/views
 
@@ -159,7 +159,8 @@ PLATFORM_DIR=$(CURDIR)/$(PLATFORM_COPY) BANK_ODB=$(2) $(if $(4),BANK_SPEF=$(4)) 
   BANK_LIBS="$(call bank_libraries,$(1))" ABSTRACT_CORNER=$(1) ABSTRACT_SLEWS="$(BANK_VIEW_SLEWS)" SDC_NO_DRIVERS=1 \
   openroad -exit -no_init -threads $(BANK_THREADS) flow/bank/abstract.tcl > $(5) 2>&1 && \
   $(PYTHON) flow/bank/view_tables.py --library ldq_bank_$(1) --limit $$(case $(1) in (slow) echo $(BANK_INPUT_SLEW_LIMIT_slow);; (typical) echo $(BANK_INPUT_SLEW_LIMIT_typical);; (fast) echo $(BANK_INPUT_SLEW_LIMIT_fast);; esac) \
-    --out $(3)/ldq_bank_$(1).lib $(foreach slew,$(BANK_VIEW_SLEWS),$(slew)=$(3)/ldq_bank_$(1)_at$(slew).lib) >> $(5) 2>&1 || \
+    --out $(3)/ldq_bank_$(1).lib $(foreach slew,$(BANK_VIEW_SLEWS),--checks $(slew)=$(3)/ldq_bank_$(1)_at$(slew).checks) \
+    $(foreach slew,$(BANK_VIEW_SLEWS),$(slew)=$(3)/ldq_bank_$(1)_at$(slew).lib) >> $(5) 2>&1 || \
   { tail -20 $(5); exit 1; }
 endef
 
@@ -243,8 +244,8 @@ check-faults: bank-place
 
 ci-flow: platform bank-place check-macros check-floorplan
 
-# The join must refuse models that differ outside their checks: one placed model gets another pin
-# capacitance, and the join has to fail on it.
+# The join must refuse models that differ outside their checks, and timer checks that do not match the
+# models without derates: one placed model gets another pin capacitance, then one check is moved 0.1 ps.
 VIEW_TABLES_PLANTED := $(BUILD)/bank/view_tables_planted
 .PHONY: view-tables-planted
 view-tables-planted: $(BUILD)/bank/ldq_bank_slow.lib
@@ -258,4 +259,15 @@ view-tables-planted: $(BUILD)/bank/ldq_bank_slow.lib
 	  echo "view-tables-planted: FAIL the join took models that differ outside their checks"; exit 1; \
 	else \
 	  echo "view-tables-planted: pass, the join refused the planted model"; \
+	fi
+	@for slew in $(BANK_VIEW_SLEWS); do cp $(BUILD)/bank/ldq_bank_slow_at$$slew.lib $(BUILD)/bank/ldq_bank_slow_at$$slew.checks \
+	  $(VIEW_TABLES_PLANTED)/; done
+	@awk '!done && !/^#/ { $$4 = sprintf("%.5f", $$4 + 0.1); done = 1 } { print }' \
+	  $(BUILD)/bank/ldq_bank_slow_at70.checks > $(VIEW_TABLES_PLANTED)/ldq_bank_slow_at70.checks
+	@if $(PYTHON) flow/bank/view_tables.py --library planted --limit 150 --out $(VIEW_TABLES_PLANTED)/joined.lib \
+	    $(foreach slew,$(BANK_VIEW_SLEWS),--checks $(slew)=$(VIEW_TABLES_PLANTED)/ldq_bank_slow_at$(slew).checks) \
+	    $(foreach slew,$(BANK_VIEW_SLEWS),$(slew)=$(VIEW_TABLES_PLANTED)/ldq_bank_slow_at$(slew).lib); then \
+	  echo "view-tables-planted: FAIL the join took checks 0.1 ps off the model"; exit 1; \
+	else \
+	  echo "view-tables-planted: pass, the join refused checks 0.1 ps off the model"; \
 	fi

@@ -91,7 +91,7 @@ $(HANDOFF)/$(1)/$(1).lef: $$($(1)_SNAPSHOT) $(HANDOFF)/$(1)/$(1)_pins.tsv $(HAND
 # One corner a session, from the functional constraints with drivers on the data inputs alone. The
 # bank's model takes check tables over input transition, as its views for the top do.
 $(HANDOFF)/$(1)/$(1)_%.lib: $$($(1)_SNAPSHOT) $(HANDOFF)/$(1)/$(1).spef $(HANDOFF_SCRIPTS)/timing_model.tcl \
-		flow/bank/view_tables.py constraints/$(1)_func.sdc constraints/$(1)_io.sdc
+		flow/bank/view_tables.py flow/bank/view_checks.tcl constraints/$(1)_func.sdc constraints/$(1)_io.sdc
 	HANDOFF_ODB=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_LIBS="$$(call handoff_libraries_$(1),$$*)" \
 	  HANDOFF_MODE_SDC=constraints/$(1)_func.sdc HANDOFF_DESIGN=$(1) HANDOFF_LIBRARY=$(1)_$$* HANDOFF_LIB=$$@.part \
 	  HANDOFF_SLEWS="$(HANDOFF_SLEWS_$(1))" \
@@ -99,7 +99,9 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $$($(1)_SNAPSHOT) $(HANDOFF)/$(1)/$(1).spef $(HANDOF
 	  || { tail -5 $(HANDOFF_LOGS)/$(1)_$$*.lib.log; exit 1; }
 	$(if $(HANDOFF_SLEWS_$(1)),$(PYTHON) flow/bank/view_tables.py --library $(1)_$$* \
 	  --limit $$(BANK_INPUT_SLEW_LIMIT_$$(call handoff_corner,$$*)) --out $$@.part \
-	  $(foreach slew,$(HANDOFF_SLEWS_$(1)),$(slew)=$$@.part_at$(slew)) >> $(HANDOFF_LOGS)/$(1)_$$*.lib.log \
+	  $(foreach slew,$(HANDOFF_SLEWS_$(1)),--checks $(slew)=$$@.part_at$(slew).checks) \
+	  $(foreach slew,$(HANDOFF_SLEWS_$(1)),$(slew)=$$@.part_at$(slew)) \
+	  >> $(HANDOFF_LOGS)/$(1)_$$*.lib.log \
 	  || { tail -5 $(HANDOFF_LOGS)/$(1)_$$*.lib.log; exit 1; })
 	@grep -h "^timing_model:\|^worst slack\|^view_tables" $(HANDOFF_LOGS)/$(1)_$$*.lib.log | sed "s/^/$(1) $$*: /"
 	rm -f $$@.part_at*

@@ -180,6 +180,64 @@ The flat hold misses at FF after the first ECO are seven scan shift paths inside
 counters into the ``SI`` pins of ``u_regport`` and ``u_merge`` registers), which the first ECO's session
 read at +5.1 ps before its route. The second ECO exists to repair such moves.
 
+Views with derated checks
+-------------------------
+
+After this run the views take each check value from the bank's timer with its derates
+(``flow/bank/view_checks.tcl``): at a zero input delay on every data input and no clock uncertainty,
+setup is the period less the setup slack and hold the negated hold slack, for each data edge and
+transition. The same values without derates equal the models' on every pin and edge at SS, TT and FF
+(within 0.000 ps), which the join requires (``make view-tables-planted`` plants a check 0.1 ps off). The
+derates move the setup checks by +13.1 to +25.8 ps at SS and +7.6 to +14.4 ps at FF, and the hold checks
+by +13.3 to +16.8 ps and +7.7 to +9.4 ps. ``write_timing_model`` also leaves out the clock uncertainty:
+with it kept, setup read 35 ps and hold 10 ps off.
+
+``make views-flat`` on the estimated top of the release 2.0 tree (its clock-tree database with
+placement parasitics, the routed bank):
+
+.. list-table:: Views minus flat slack, estimated top (ps)
+   :header-rows: 1
+   :widths: 28 24 12 12 12 12
+
+   * - Check
+     - Views
+     - Largest
+     - Median
+     - Smallest
+     - Over 5 ps
+   * - SS setup
+     - tables without derates
+     - +21.3
+     - +8.4
+     - -1.7
+     - 1,262 of 1,304
+   * - SS setup
+     - derated tables
+     - -4.7
+     - -7.6
+     - -17.4
+     - 0
+   * - FF hold
+     - tables without derates
+     - +16.4
+     - +13.2
+     - +9.9
+     - 1,336 of 1,336
+   * - FF hold
+     - derated tables
+     - +7.5
+     - +4.7
+     - +2.2
+     - 668 of 1,336
+
+The hold residue follows the clock edge at each bank's ``clk``: 13.6 ps at FF at banks 1, 2, 5 and 6
+(median gap +3.1 ps) and 27 to 29 ps at banks 0, 3, 4 and 7 (+6.4 to +7.0 ps). Given those edges at its
+``clk``, the bank's own session moves every input's hold slack by +3.4 and +6.5 ps at FF and its setup
+slack by -3.1 and -5.9 ps, which accounts for nearly all of the hold residue and most of the setup
+pessimism. The remaining 1 to 2 ps, and setup gaps down to -17.4 ps in ``u_bank4``, were not explained.
+The views need the clock edge as a second table axis, or as the worst edge that the top's tree may give,
+before the check can pass.
+
 Not run
 -------
 

@@ -33,6 +33,10 @@ foreach slew $::env(ABSTRACT_SLEWS) {
   write_timing_model -library_name ldq_bank_$corner -cell_name ldq_bank $views/ldq_bank_${corner}_at$slew.lib
 }
 
+# Checks with the on-chip variation, which write_timing_model leaves out
+source flow/bank/view_checks.tcl
+write_view_checks $data_inputs $::env(ABSTRACT_SLEWS) $views/ldq_bank_${corner}_at
+
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ldq_bank.lef
 }

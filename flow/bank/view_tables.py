@@ -1,12 +1,17 @@
 #!/usr/bin/env python3
 """Join the bank's timing models written at several input transitions into one Liberty view.
 
-Usage: view_tables.py --library NAME --limit PS --out FILE SLEW=FILE [SLEW=FILE ...]
+Usage: view_tables.py --library NAME --limit PS --out FILE [--checks SLEW=FILE ...] SLEW=FILE [SLEW=FILE ...]
 
 write_timing_model gives each input's setup and hold check as a single value at the input
 transition of its session. The models must agree line for line except in those values, which
 become tables over constrained_pin_transition. Each data input gets the limit as max_transition,
 which is also the top's bound on the tables' range.
+
+write_timing_model leaves the derates out of the checks. With --checks, every check comes instead
+from a file of the timer's values at the same transition (pin, check, edge, value without derates,
+value with them). The values without derates must equal the model's, and the file and the model
+must hold the same checks.
 """
 
 import argparse
@@ -19,26 +24,64 @@ VALUES = re.compile(r'^(\s*)values\("([-0-9.eE+]+)"\);\s*$')
 LIBRARY = re.compile(r"^library \((\S+)\) \{\s*$")
 PIN = re.compile(r'^(\s*)pin\("([^"]+)"\) \{\s*$')
 BUS = re.compile(r'^(\s*)bus\("([^"]+)"\) \{\s*$')
+TIMING_TYPE = re.compile(r"^\s*timing_type : (\S+);\s*$")
+CAPACITANCE = re.compile(r"^\s*capacitance : ([-0-9.eE+]+);\s*$")
+CHECK_TYPES = {"setup_rising": "setup", "hold_rising": "hold"}
+MATCH_TOLERANCE = 0.05
 
 
 def fail(message):
     sys.exit(f"view_tables: FAIL {message}")
 
 
+def read_lines(name):
+    try:
+        with open(name) as handle:
+            return handle.read().splitlines()
+    except OSError as error:
+        fail(f"cannot read {name}: {error}")
+
+
+def split_pair(pair):
+    slew, _, name = pair.partition("=")
+    try:
+        return float(slew), name
+    except ValueError:
+        fail(f"'{pair}' is not SLEW=FILE")
+
+
+def read_checks(pairs):
+    files = {}
+    for pair in pairs:
+        slew, name = split_pair(pair)
+        if slew in files:
+            fail(f"two check files at {slew:g} ps")
+        checks = {}
+        for number, line in enumerate(read_lines(name), 1):
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split()
+            try:
+                pin, check, edge = fields[0], fields[1], fields[2]
+                nominal, derated = float(fields[3]), float(fields[4])
+            except (IndexError, ValueError):
+                fail(f"{name} line {number}: not 'pin check edge nominal derated'")
+            if len(fields) != 5 or check not in ("setup", "hold") or edge not in ("rise", "fall"):
+                fail(f"{name} line {number}: not 'pin check edge nominal derated'")
+            if (pin, check, edge) in checks:
+                fail(f"{name} line {number}: {pin} {check} {edge} given twice")
+            checks[(pin, check, edge)] = (nominal, derated)
+        if not checks:
+            fail(f"{name} holds no checks")
+        files[slew] = (name, checks)
+    return files
+
+
 def read_models(pairs):
     models = []
     for pair in pairs:
-        slew, _, name = pair.partition("=")
-        try:
-            value = float(slew)
-        except ValueError:
-            fail(f"'{pair}' is not SLEW=FILE")
-        try:
-            with open(name) as handle:
-                lines = handle.read().splitlines()
-        except OSError as error:
-            fail(f"cannot read {name}: {error}")
-        models.append((value, name, lines))
+        value, name = split_pair(pair)
+        models.append((value, name, read_lines(name)))
     models.sort(key=lambda model: model[0])
     slews = [model[0] for model in models]
     if len(slews) < 2 or len(set(slews)) != len(slews):
@@ -46,12 +89,31 @@ def read_models(pairs):
     return models
 
 
-def join(models, library, limit):
+def pin_block(lines, start, indent):
+    """Whether the pin group opening at start holds a timing group, and its capacitance."""
+    timed = False
+    capacitance = None
+    for line in lines[start + 1:]:
+        if line == f"{indent}}}":
+            break
+        if line.strip() == "timing() {":
+            timed = True
+        found = CAPACITANCE.match(line)
+        if found and capacitance is None:
+            capacitance = float(found.group(1))
+    return timed, capacitance
+
+
+def join(models, library, limit, check_files):
     slews = [slew for slew, _, _ in models]
     first_name, first = models[0][1], models[0][2]
     for _, name, lines in models[1:]:
         if len(lines) != len(first):
             fail(f"{name} has {len(lines)} lines, {first_name} {len(first)}")
+    if check_files and sorted(check_files) != slews:
+        fail(f"check files at {sorted(check_files)} ps, models at {slews} ps")
+    used = {slew: set() for slew in check_files}
+    largest_mismatch = 0.0
 
     index = ", ".join(f"{slew:.5f}" for slew in slews)
     out = []
@@ -59,6 +121,8 @@ def join(models, library, limit):
     limited = 0
     template_written = False
     current_pin = None
+    supply_pin = False
+    check_type = None
     number = 0
     while number < len(first):
         line = first[number]
@@ -77,11 +141,27 @@ def join(models, library, limit):
                 fail(f"line {number + 1}: constraint groups differ")
             indent, edge = constraint.groups()
             values = []
-            for _, name, lines in models:
+            for slew, name, lines in models:
                 found = VALUES.match(lines[number + 1])
                 if not found:
                     fail(f"{name} line {number + 2}: no single value after a scalar constraint")
                 values.append(float(found.group(2)))
+            if check_files:
+                if current_pin is None or check_type not in CHECK_TYPES:
+                    fail(f"line {number + 1}: {check_type} check outside a pin has no timer value")
+                key = (current_pin, CHECK_TYPES[check_type], edge)
+                for position, slew in enumerate(slews):
+                    name, checks = check_files[slew]
+                    if key not in checks:
+                        fail(f"{name} has no {' '.join(key)}, the model at {slew:g} ps has")
+                    nominal, derated = checks[key]
+                    mismatch = abs(nominal - values[position])
+                    if mismatch > MATCH_TOLERANCE:
+                        fail(f"{' '.join(key)} at {slew:g} ps: timer {nominal:.3f} ps without derates, "
+                             f"model {values[position]:.3f} ps")
+                    largest_mismatch = max(largest_mismatch, mismatch)
+                    values[position] = derated
+                    used[slew].add(key)
             if any(lines[number + 2] != first[number + 2] for _, _, lines in models[1:]):
                 fail(f"line {number + 3}: constraint groups close differently")
             out.append(f"{indent}{edge}_constraint({TEMPLATE}) {{")
@@ -105,11 +185,19 @@ def join(models, library, limit):
 
         out.append(line)
         pin = PIN.match(line)
+        timing_type = TIMING_TYPE.match(line)
         if pin:
             current_pin = pin.group(2)
+            # The models carry the supply pins as plain inputs without timing or load.
+            timed, capacitance = pin_block(first, number, pin.group(1))
+            supply_pin = not timed and capacitance == 0
         elif BUS.match(line):
             current_pin = None
-        elif current_pin and line.strip() == "direction : input;":
+        elif timing_type:
+            check_type = timing_type.group(1)
+        elif line.strip() == "timing() {":
+            check_type = None
+        elif current_pin and not supply_pin and line.strip() == "direction : input;":
             # The limit goes in after the direction; a clock pin is told by the next line.
             following = first[number + 1].strip() if number + 1 < len(first) else ""
             if following != "clock : true;":
@@ -124,7 +212,12 @@ def join(models, library, limit):
         fail("no scalar checks found")
     if limit < slews[-1] * 0.5 or limit > slews[-1]:
         fail(f"limit {limit} ps lies outside the upper half of the tables' range (up to {slews[-1]} ps)")
-    return out, tables, limited
+    for slew, (name, checks) in check_files.items():
+        extra = sorted(set(checks) - used[slew])
+        if extra:
+            fail(f"{name} has {len(extra)} checks that the model at {slew:g} ps has not, "
+                 f"first {' '.join(extra[0])}")
+    return out, tables, limited, largest_mismatch
 
 
 def main():
@@ -132,14 +225,18 @@ def main():
     parser.add_argument("--library", required=True)
     parser.add_argument("--limit", required=True, type=float)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--checks", action="append", default=[], metavar="SLEW=FILE")
     parser.add_argument("models", nargs="+")
     arguments = parser.parse_args()
     models = read_models(arguments.models)
-    out, tables, limited = join(models, arguments.library, arguments.limit)
+    check_files = read_checks(arguments.checks)
+    out, tables, limited, mismatch = join(models, arguments.library, arguments.limit, check_files)
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
     slews = ", ".join(f"{slew:g}" for slew, _, _ in models)
-    print(f"view_tables: {arguments.out}: {tables} check tables over {slews} ps, "
+    source = (f"derated checks from the timer (without derates within {mismatch:.3f} ps of the models)"
+              if check_files else "checks from the models")
+    print(f"view_tables: {arguments.out}: {tables} check tables over {slews} ps, {source}, "
           f"max_transition {arguments.limit:g} ps on {limited} data input pins")
 
 

@@ -57,6 +57,8 @@ if {[info exists ::env(HANDOFF_SLEWS)] && $::env(HANDOFF_SLEWS) ne ""} {
     set_input_transition $slew $data_inputs
     write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(HANDOFF_DESIGN) $::env(HANDOFF_LIB)_at$slew
   }
+  source flow/bank/view_checks.tcl
+  write_view_checks $data_inputs $::env(HANDOFF_SLEWS) $::env(HANDOFF_LIB)_at
 } else {
   write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(HANDOFF_DESIGN) $::env(HANDOFF_LIB)
 }

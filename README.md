@@ -29,9 +29,12 @@ input a transition limit, which the top's repair holds and sign-off's electrical
 hand-off Liberty now drives its data inputs from the constraints' `BUFx2_ASAP7_75t_L`. A new own check,
 `make views-flat`, compares the slack through the views with flat timing at each of the 1,344 bank
 inputs, and fails the tabled views too: `write_timing_model` leaves the bank's 5% derates out of its
-check values, so the views still read up to 21.2 ps above flat timing in setup at SS and 14.8 ps in hold
-at FF (top route 8 after its first ECO). That miss stands in `signoff/pending`, and release 2.1 has not
-been made. Top route 8, built on the tabled views, reached its first ECO with no bank input over 150 ps
+check values, so those views read up to 21.2 ps above flat timing in setup at SS and 14.8 ps in hold
+at FF (top route 8 after its first ECO). The views now take their check values from the timer with the
+bank's derates, checked against the models without them. On an estimated top that cleared setup at SS
+(the views read 4.7 to 17.4 ps below flat) but left hold at FF up to 7.5 ps above flat on 668 of 1,336
+inputs, because the views still take an ideal edge at the bank's `clk`, where the top's tree gives 13.6 to
+29 ps at FF. That miss stands in `signoff/pending`, and release 2.1 has not been made. Top route 8, built on the tabled views, reached its first ECO with no bank input over 150 ps
 (295 ps in the release 2.0 tree at global route), flat setup +9.1 ps at SS, and seven top scan paths
 up to 6.6 ps short of hold at FF for the second ECO to repair (runs/top_route_8).
 
@@ -131,14 +134,20 @@ coverage check at both levels.
 - Each bank's own multiplexers were held beside their banks in one trial and made the wiring worse
   (runs/top_route_4), so the placer keeps them between the ports and the banks.
 - The bank's views hold each input's setup and hold check as a table over the input transition (5 to
-  160 ps), but their values leave out the bank's own 5% derates, which `write_timing_model` does not
-  apply to checks, and they take the clock at `clk` as an ideal edge. `make views-flat` on top route 8
-  after its first ECO reads the views above flat timing at every bank input, by 5.9 to 21.2 ps in setup
-  at SS and 10.3 to 14.8 ps in hold at FF. On an estimated top of the release 2.0 tree, release 2.0's
-  views read up to 64.4 ps above in setup (median 25.4 ps) and the tables up to 21.3 ps (median 8.4 ps). With flat timing's bank derates removed the gaps became -5.0 to
-  -17.4 ps and +2.1 to +7.3 ps, so the derates are most of it. The check stays failing, in
-  `signoff/pending`, until the views carry them. The second ECO still gives the bank inputs within 40 ps
-  of setup their flat slack through calibrated output delays.
+  160 ps). `write_timing_model` leaves the bank's own 5% derates out of check values, so the check values
+  now come from the timer's slacks with the derates (`flow/bank/view_checks.tcl`), and the join refuses
+  them unless the values without derates equal the models' within 0.05 ps. The views still take the
+  clock at `clk` as an ideal edge. Top route 8 was built before the derates went in, and `make views-flat`
+  after its first ECO read its views above flat timing at every bank input, by 5.9 to 21.2 ps in setup at
+  SS and 10.3 to 14.8 ps in hold at FF. On an estimated top of the release 2.0 tree, release 2.0's views
+  read up to 64.4 ps above in setup (median 25.4 ps), the tables without derates up to 21.3 ps (median
+  8.4 ps), and the derated tables 4.7 to 17.4 ps below (passing). In hold at FF the derated tables read
+  +2.2 to +7.5 ps above flat, and 668 of 1,336 inputs fail the 5 ps tolerance. That residue follows the
+  top's clock edge at each bank's `clk` (13.6 ps at FF at banks 1, 2, 5 and 6, gap median +3.1 ps; 27 to
+  29 ps at banks 0, 3, 4 and 7, median +6.4 to +7.0 ps), and giving the bank's `clk` those edges in the
+  bank's session moves every input's hold slack by +3.4 and +6.5 ps. The check stays failing, in
+  `signoff/pending`, until the views carry the clock edge as well. The second ECO still gives the bank
+  inputs within 40 ps of setup their flat slack through calibrated output delays.
 - The transition limits of top route 8's views were 150 ps at SS, 130 ps at TT and 110 ps at FF. At global
   route a pin at the end of a long wire kept 0.97 of its SS edge at FF (101.6 ps), which the repair left
   over 80% of the FF limit, so the limits are now 150 ps at every corner (Specification, section Input
