@@ -257,11 +257,11 @@ on whatever edge the top's wires give it, so its checks are tables over the inpu
      - ideal edge, no driver (``clk``, ``rp_clk``)
      - delay and transition tables over the output load. Sign-off loads each output with 5 fF.
    * - ``ldq_bank``
-     - setup and hold checks are tables over the pin's transition from 5 to 160 ps, with the bank's 5%
-       derates. Each data input
+     - setup and hold checks are tables over the pin's transition from 5 to 160 ps and the clock's from
+       0 to 60 ps, with the bank's 5% derates. Each data input
        carries a ``max_transition`` of 150 ps at every corner.
-     - ideal edge, no driver (``clk``). A slower edge there moves the input checks: a 29 ps edge at FF
-       costs 6.5 ps of hold and gives 5.9 ps of setup.
+     - no driver (``clk``). The input checks are tables over the clock's transition too, from 0 to
+       60 ps; the output arcs are taken at an ideal edge.
      - delay and transition tables over the output load
 
 The views come from the final databases of the stage targets below, which save their results in

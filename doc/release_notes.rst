@@ -9,12 +9,13 @@ Not released. Release 2.0 stays the signed-off release until a ``make signoff`` 
 - The bank's views hold each input's setup and hold check as a table over the input transition (5 to
   160 ps) and give each data input a ``max_transition`` of 150 ps, which the top's repair holds. The
   check values come from the timer with the bank's own 5% derates, which ``write_timing_model`` leaves
-  out. The views still take an ideal clock edge, and in hold at FF they read up to 7.5 ps above flat
-  timing (Specification, section Input transition at the bank).
+  out, as tables over the clock's transition at ``clk`` as well. On top route 8's layout they read at
+  most 2.4 ps above flat timing in setup at SS and 1.3 ps in hold at FF (Specification, section Input
+  transition at the bank).
 - The top's hand-off Liberty drives its data inputs from ``BUFx2_ASAP7_75t_L`` and leaves its clock ports
   without a driver (Integration notes, section Hand-off views).
-- New own checks: ``make views-flat`` (views against flat timing at every bank input), which fails on the
-  present views and stands in ``signoff/pending``, and ``make view-tables-planted``.
+- New own checks: ``make views-flat`` (views against flat timing at every bank input, within 5 ps) with
+  ``make views-flat-planted``, and ``make view-tables-planted``.
 - ``make signoff`` ends with ``make stage-checksums``, so that a rebuild can be compared stage by stage.
 
 Release 2.0

@@ -1090,12 +1090,34 @@ hold the fast corner's lower limit either.
 bank data input, the slack of the worst path through the input, once flat and once through the views,
 setup at SS and hold at FF. It fails where the views read more than 5 ps above flat timing, the margin to
 which the first ECO repairs setup and hold through the views, so that an error of the views within it is
-covered by that repair. Views written at an ideal edge must fail it (``make views-flat-planted``). The
-tabled views of top route 8 fail it too, by 5.9 to 21.2 ps at SS setup and 10.3 to 14.8 ps at FF hold,
-because ``write_timing_model`` leaves the bank's 5% derates out of its check values (runs/top_route_8).
-The views therefore take every check value from the timer's slack at a zero input delay, with the
-derates and without clock uncertainty (setup is the period less the setup slack, hold the negated hold
-slack), after the same values without derates have matched the models within 0.05 ps. On an estimated
-top these views pass at SS setup (4.7 to 17.4 ps below flat) and fail at FF hold on 668 of 1,336 inputs,
-by up to 7.5 ps. The residue follows the clock edge at each bank's ``clk``, which the views take as ideal
-and the top's tree makes 13.6 to 29 ps at FF.
+covered by that repair. Views written at an ideal edge must fail it (``make views-flat-planted``).
+
+Two more things separate a model from flat timing. ``write_timing_model`` leaves the bank's 5% derates
+and its clock uncertainty out of the check values, and the models take the clock at ``clk`` as an ideal
+edge, while the top's tree gives the banks 13.6 to 29 ps at FF and 25 to 36 ps at SS. A slower clock edge
+delays the bank's own tree, which eases setup and tightens hold at every input (a 29 ps edge at FF costs
+6.5 ps of hold). The views therefore take every check value from the timer: at a zero input delay,
+setup is the period less the setup slack and hold the negated hold slack, with the derates and without
+uncertainty, at each data transition and at clock transitions of 0, 20, 40 and 60 ps (the tree's slew
+limit), so each check is a table over both pins' transitions. The values without derates at the ideal
+clock edge must equal the models' within 0.05 ps. On the layout of top route 8 after its first ECO the
+views read, against flat timing:
+
+.. list-table:: Views minus flat slack at the bank inputs, top route 8 after its first ECO (ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Views
+     - SS setup
+     - FF hold
+   * - tables over the data transition (route 8 was built on these)
+     - +5.9 to +21.2
+     - +10.3 to +14.8
+   * - with the bank's derates
+     - -8.1 to -4.7
+     - +2.5 to +6.4
+   * - with the derates and the clock transition
+     - +0.2 to +2.4
+     - -0.6 to +1.3
+
+The output arcs are still written at an ideal clock edge, and the check does not judge them.

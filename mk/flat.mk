@@ -124,7 +124,7 @@ views-flat-planted:
 	for corner in slow fast; do \
 	  PLATFORM_DIR=$(CURDIR)/$(PLATFORM_COPY) BANK_ODB=$(VIEWS_FLAT_BANK_ODB) BANK_SPEF=$(FLAT_BANK_SPEF) \
 	  BANK_VIEWS=$(VIEWS_FLAT_PLANTED)/views BANK_LIBS="$(call bank_libraries,$$corner)" ABSTRACT_CORNER=$$corner \
-	  ABSTRACT_SLEWS=0 SDC_NO_DRIVERS=1 \
+	  ABSTRACT_SLEWS=0 ABSTRACT_CLOCK_SLEWS=0 SDC_NO_DRIVERS=1 \
 	    openroad -exit -no_init -threads $(FLAT_THREADS) flow/bank/abstract.tcl > $(VIEWS_FLAT_PLANTED)/views/$$corner.log 2>&1 && \
 	  cp $(VIEWS_FLAT_PLANTED)/views/ldq_bank_$${corner}_at0.lib $(VIEWS_FLAT_PLANTED)/views/ldq_bank_$$corner.lib || \
 	  { tail -n 5 $(VIEWS_FLAT_PLANTED)/views/$$corner.log; echo "views-flat-planted: FAIL, no $$corner view written"; exit 1; }; \

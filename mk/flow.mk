@@ -145,10 +145,11 @@ bank_libraries = $$($(ORFS_BANK) DONT_USE_CELLS="$(BANK_DONT_USE)" print-$$(echo
 # Check tables of the views: the data inputs' transitions (ps) at which a model is written, and the
 # limit that each corner's view puts on those inputs, as the specification's budgets derive them.
 BANK_VIEW_SLEWS := 5 20 40 70 110 160
+BANK_VIEW_CLOCK_SLEWS := 0 20 40 60
 BANK_INPUT_SLEW_LIMIT_slow := 150
 BANK_INPUT_SLEW_LIMIT_typical := 150
 BANK_INPUT_SLEW_LIMIT_fast := 150
-BANK_VIEW_SETTINGS := "VIEW_SLEWS=$(BANK_VIEW_SLEWS)" SLEW_LIMITS=$(BANK_INPUT_SLEW_LIMIT_slow)/$(BANK_INPUT_SLEW_LIMIT_typical)/$(BANK_INPUT_SLEW_LIMIT_fast)
+BANK_VIEW_SETTINGS := "VIEW_SLEWS=$(BANK_VIEW_SLEWS)" "VIEW_CLOCK_SLEWS=$(BANK_VIEW_CLOCK_SLEWS)" SLEW_LIMITS=$(BANK_INPUT_SLEW_LIMIT_slow)/$(BANK_INPUT_SLEW_LIMIT_typical)/$(BANK_INPUT_SLEW_LIMIT_fast)
 
 # Views of one corner from one database, one corner a session, since with both corners loaded the
 # fast view takes the slow clock-to-output. The constraints leave out the input drivers, which
@@ -156,7 +157,7 @@ BANK_VIEW_SETTINGS := "VIEW_SLEWS=$(BANK_VIEW_SLEWS)" SLEW_LIMITS=$(BANK_INPUT_S
 # SPEF or nothing, log.
 define bank_view
 PLATFORM_DIR=$(CURDIR)/$(PLATFORM_COPY) BANK_ODB=$(2) $(if $(4),BANK_SPEF=$(4)) BANK_VIEWS=$(3) \
-  BANK_LIBS="$(call bank_libraries,$(1))" ABSTRACT_CORNER=$(1) ABSTRACT_SLEWS="$(BANK_VIEW_SLEWS)" SDC_NO_DRIVERS=1 \
+  BANK_LIBS="$(call bank_libraries,$(1))" ABSTRACT_CORNER=$(1) ABSTRACT_SLEWS="$(BANK_VIEW_SLEWS)" ABSTRACT_CLOCK_SLEWS="$(BANK_VIEW_CLOCK_SLEWS)" SDC_NO_DRIVERS=1 \
   openroad -exit -no_init -threads $(BANK_THREADS) flow/bank/abstract.tcl > $(5) 2>&1 && \
   $(PYTHON) flow/bank/view_tables.py --library ldq_bank_$(1) --limit $$(case $(1) in (slow) echo $(BANK_INPUT_SLEW_LIMIT_slow);; (typical) echo $(BANK_INPUT_SLEW_LIMIT_typical);; (fast) echo $(BANK_INPUT_SLEW_LIMIT_fast);; esac) \
     --out $(3)/ldq_bank_$(1).lib $(foreach slew,$(BANK_VIEW_SLEWS),--checks $(slew)=$(3)/ldq_bank_$(1)_at$(slew).checks) \
@@ -262,7 +263,7 @@ view-tables-planted: $(BUILD)/bank/ldq_bank_slow.lib
 	fi
 	@for slew in $(BANK_VIEW_SLEWS); do cp $(BUILD)/bank/ldq_bank_slow_at$$slew.lib $(BUILD)/bank/ldq_bank_slow_at$$slew.checks \
 	  $(VIEW_TABLES_PLANTED)/; done
-	@awk '!done && !/^#/ { $$4 = sprintf("%.5f", $$4 + 0.1); done = 1 } { print }' \
+	@awk '!done && !/^#/ { $$5 = sprintf("%.5f", $$5 + 0.1); done = 1 } { print }' \
 	  $(BUILD)/bank/ldq_bank_slow_at70.checks > $(VIEW_TABLES_PLANTED)/ldq_bank_slow_at70.checks
 	@if $(PYTHON) flow/bank/view_tables.py --library planted --limit 150 --out $(VIEW_TABLES_PLANTED)/joined.lib \
 	    $(foreach slew,$(BANK_VIEW_SLEWS),--checks $(slew)=$(VIEW_TABLES_PLANTED)/ldq_bank_slow_at$(slew).checks) \

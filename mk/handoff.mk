@@ -94,7 +94,7 @@ $(HANDOFF)/$(1)/$(1)_%.lib: $$($(1)_SNAPSHOT) $(HANDOFF)/$(1)/$(1).spef $(HANDOF
 		flow/bank/view_tables.py flow/bank/view_checks.tcl constraints/$(1)_func.sdc constraints/$(1)_io.sdc
 	HANDOFF_ODB=$$< HANDOFF_SPEF=$(HANDOFF)/$(1)/$(1).spef HANDOFF_LIBS="$$(call handoff_libraries_$(1),$$*)" \
 	  HANDOFF_MODE_SDC=constraints/$(1)_func.sdc HANDOFF_DESIGN=$(1) HANDOFF_LIBRARY=$(1)_$$* HANDOFF_LIB=$$@.part \
-	  HANDOFF_SLEWS="$(HANDOFF_SLEWS_$(1))" \
+	  HANDOFF_SLEWS="$(HANDOFF_SLEWS_$(1))" HANDOFF_CLOCK_SLEWS="$(BANK_VIEW_CLOCK_SLEWS)" \
 	  $(HANDOFF_OPENROAD) $(HANDOFF_SCRIPTS)/timing_model.tcl > $(HANDOFF_LOGS)/$(1)_$$*.lib.log 2>&1 \
 	  || { tail -5 $(HANDOFF_LOGS)/$(1)_$$*.lib.log; exit 1; }
 	$(if $(HANDOFF_SLEWS_$(1)),$(PYTHON) flow/bank/view_tables.py --library $(1)_$$* \

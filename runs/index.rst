@@ -311,7 +311,7 @@ cause of each change.
      - rebuild_2_0
    * - top route 8: bank views with check tables over input transition
      - cddea39
-     - first ECO; views against flat timing fail (up to +21.2 ps setup at SS, +14.8 ps hold at FF)
+     - first ECO; its views read up to +21.2 ps (setup, SS) and +14.8 ps (hold, FF) above flat timing, the present views (derates, clock transition) at most +2.4 and +1.3 ps
      - +9.1 (flat)
      - 0
      - -6.6 (FF, flat)

@@ -235,12 +235,34 @@ The hold residue follows the clock edge at each bank's ``clk``: 13.6 ps at FF at
 ``clk``, the bank's own session moves every input's hold slack by +3.4 and +6.5 ps at FF and its setup
 slack by -3.1 and -5.9 ps, which accounts for nearly all of the hold residue and most of the setup
 pessimism. The remaining 1 to 2 ps, and setup gaps down to -17.4 ps in ``u_bank4``, were not explained.
-The views need the clock edge as a second table axis, or as the worst edge that the top's tree may give,
-before the check can pass.
+The views therefore take the clock's transition at ``clk`` as a second table axis (0, 20, 40 and 60 ps,
+``related_pin_transition``), the timer giving each check at each pair of transitions. Only the point at
+the ideal clock edge can be compared with a model.
+
+Views against flat timing on route 8's layout
+---------------------------------------------
+
+``make views-flat`` on the first ECO's netlist and extraction with each generation of views, the flat
+side being the same run:
+
+::
+
+   tables over the data transition:   SS setup largest +21.2, median +8.9, smallest +5.9   FAIL 1304 of 1304
+                                      FF hold  largest +14.8, median +12.2, smallest +10.3 FAIL 1336 of 1336
+   with the bank's derates:           SS setup largest -4.7,  median -6.0,  smallest -8.1  pass
+                                      FF hold  largest +6.4,  median +4.0,  smallest +2.5  FAIL 385 of 1336
+   with the derates and clock edge:   SS setup largest +2.4,  median +1.2,  smallest +0.2  pass
+                                      FF hold  largest +1.3,  median +0.1,  smallest -0.6  pass
+
+   views_flat_compare: pass SS setup: the views read at most 2.4 ps above flat timing at 1304 bank inputs (tolerance 5 ps)
+   views_flat_compare: pass FF hold: the views read at most 1.3 ps above flat timing at 1336 bank inputs (tolerance 5 ps)
+
+These views were written from the same bank into a scratch folder and not used to build route 8, whose
+own views are the first row. The views' output arcs stay at an ideal clock edge and are not judged here.
 
 Not run
 -------
 
-The second ECO, the final stage, sign-off and the rest of the own checks were not run on route 8 in this
-session. Its views are superseded in any case: the limits are now 150 ps at every corner, and the views
-are to carry the bank's derates, so the next top is built from synthesis again.
+The second ECO, the final stage, sign-off and the rest of the own checks were not run on route 8. Its
+views are superseded: the limits are now 150 ps at every corner, and the checks carry the bank's derates
+and the clock's transition, so the next top is built from synthesis again.

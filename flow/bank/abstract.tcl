@@ -35,7 +35,7 @@ foreach slew $::env(ABSTRACT_SLEWS) {
 
 # Checks with the on-chip variation, which write_timing_model leaves out
 source flow/bank/view_checks.tcl
-write_view_checks $data_inputs $::env(ABSTRACT_SLEWS) $views/ldq_bank_${corner}_at
+write_view_checks $data_inputs $::env(ABSTRACT_SLEWS) $::env(ABSTRACT_CLOCK_SLEWS) $views/ldq_bank_${corner}_at
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/ldq_bank.lef

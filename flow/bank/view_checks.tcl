@@ -22,8 +22,14 @@ proc view_input_checks {inputs period} {
   return $checks
 }
 
-# One file PREFIX<slew>.checks per transition: pin, check, edge, value without and with derates
-proc write_view_checks {data_inputs slews prefix} {
+# One file PREFIX<slew>.checks per data input transition: pin, check, edge, clock transition, value
+# without and with derates. The clock's transition at clk moves the bank's own tree, so the checks are
+# given at each of clock_slews as well; the first must be 0, the models' ideal edge.
+proc write_view_checks {data_inputs slews clock_slews prefix} {
+  if {[lindex $clock_slews 0] != 0} {
+    error "view_checks: the first clock transition must be 0, the models' edge"
+  }
+  set clock_port [get_ports clk]
   set period [get_property [get_clocks clk] period]
 
   # A port held by set_case_analysis (scan_en) has no checks in the models, so it is left out here too.
@@ -38,18 +44,33 @@ proc write_view_checks {data_inputs slews prefix} {
   set_clock_uncertainty -hold 0 [all_clocks]
 
   set derated {}
-  foreach slew $slews {
-    set_input_transition $slew $data_inputs
-    dict set derated $slew [view_input_checks $checked_inputs $period]
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port
+    foreach slew $slews {
+      set_input_transition $slew $data_inputs
+      dict set derated $clock_slew $slew [view_input_checks $checked_inputs $period]
+    }
   }
 
   unset_timing_derate
+  set nominal {}
+  foreach clock_slew $clock_slews {
+    set_input_transition $clock_slew $clock_port
+    foreach slew $slews {
+      set_input_transition $slew $data_inputs
+      dict set nominal $clock_slew $slew [view_input_checks $checked_inputs $period]
+    }
+  }
+  set_input_transition 0 $clock_port
+
   foreach slew $slews {
-    set_input_transition $slew $data_inputs
     set handle [open $prefix$slew.checks w]
-    puts $handle "# pin check edge nominal derated (ps)"
-    dict for {key nominal} [view_input_checks $checked_inputs $period] {
-      puts $handle [format "%s %.5f %.5f" [join $key " "] $nominal [dict get $derated $slew $key]]
+    puts $handle "# pin check edge clock_transition nominal derated (ps)"
+    foreach clock_slew $clock_slews {
+      dict for {key value} [dict get $nominal $clock_slew $slew] {
+        puts $handle [format "%s %g %.5f %.5f" [join $key " "] $clock_slew $value \
+          [dict get $derated $clock_slew $slew $key]]
+      }
     }
     close $handle
   }

@@ -5,12 +5,12 @@ Usage: view_tables.py --library NAME --limit PS --out FILE [--checks SLEW=FILE .
 
 write_timing_model gives each input's setup and hold check as a single value at the input
 transition of its session. The models must agree line for line except in those values, which
-become tables over constrained_pin_transition. Each data input gets the limit as max_transition,
+become tables over constrained_pin_transition, and with --checks over related_pin_transition too. Each data input gets the limit as max_transition,
 which is also the top's bound on the tables' range.
 
 write_timing_model leaves the derates out of the checks. With --checks, every check comes instead
-from a file of the timer's values at the same transition (pin, check, edge, value without derates,
-value with them). The values without derates must equal the model's, and the file and the model
+from a file of the timer's values at the same transition (pin, check, edge, clock transition, value
+without derates, value with them), the first clock transition being the models' ideal edge. The values without derates must equal the model's, and the file and the model
 must hold the same checks.
 """
 
@@ -61,20 +61,32 @@ def read_checks(pairs):
             if not line.strip() or line.startswith("#"):
                 continue
             fields = line.split()
+            form = "not 'pin check edge clock_transition nominal derated'"
             try:
                 pin, check, edge = fields[0], fields[1], fields[2]
-                nominal, derated = float(fields[3]), float(fields[4])
+                clock, nominal, derated = float(fields[3]), float(fields[4]), float(fields[5])
             except (IndexError, ValueError):
-                fail(f"{name} line {number}: not 'pin check edge nominal derated'")
-            if len(fields) != 5 or check not in ("setup", "hold") or edge not in ("rise", "fall"):
-                fail(f"{name} line {number}: not 'pin check edge nominal derated'")
-            if (pin, check, edge) in checks:
-                fail(f"{name} line {number}: {pin} {check} {edge} given twice")
-            checks[(pin, check, edge)] = (nominal, derated)
+                fail(f"{name} line {number}: {form}")
+            if len(fields) != 6 or check not in ("setup", "hold") or edge not in ("rise", "fall"):
+                fail(f"{name} line {number}: {form}")
+            by_clock = checks.setdefault((pin, check, edge), {})
+            if clock in by_clock:
+                fail(f"{name} line {number}: {pin} {check} {edge} at clock {clock:g} ps given twice")
+            by_clock[clock] = (nominal, derated)
         if not checks:
             fail(f"{name} holds no checks")
         files[slew] = (name, checks)
-    return files
+    clocks = None
+    for slew, (name, checks) in files.items():
+        for key, by_clock in checks.items():
+            found = sorted(by_clock)
+            if clocks is None:
+                clocks = found
+            if found != clocks:
+                fail(f"{name}: {' '.join(key)} at clock transitions {found}, others at {clocks}")
+    if clocks[0] != 0:
+        fail(f"the first clock transition is {clocks[0]:g} ps; the models' edge is 0")
+    return files, clocks
 
 
 def read_models(pairs):
@@ -104,7 +116,7 @@ def pin_block(lines, start, indent):
     return timed, capacitance
 
 
-def join(models, library, limit, check_files):
+def join(models, library, limit, check_files, clocks):
     slews = [slew for slew, _, _ in models]
     first_name, first = models[0][1], models[0][2]
     for _, name, lines in models[1:]:
@@ -116,6 +128,7 @@ def join(models, library, limit, check_files):
     largest_mismatch = 0.0
 
     index = ", ".join(f"{slew:.5f}" for slew in slews)
+    clock_index = ", ".join(f"{clock:.5f}" for clock in clocks)
     out = []
     tables = 0
     limited = 0
@@ -154,19 +167,24 @@ def join(models, library, limit, check_files):
                     name, checks = check_files[slew]
                     if key not in checks:
                         fail(f"{name} has no {' '.join(key)}, the model at {slew:g} ps has")
-                    nominal, derated = checks[key]
+                    nominal = checks[key][0][0]
                     mismatch = abs(nominal - values[position])
                     if mismatch > MATCH_TOLERANCE:
                         fail(f"{' '.join(key)} at {slew:g} ps: timer {nominal:.3f} ps without derates, "
                              f"model {values[position]:.3f} ps")
                     largest_mismatch = max(largest_mismatch, mismatch)
-                    values[position] = derated
+                    values[position] = [checks[key][clock][1] for clock in clocks]
                     used[slew].add(key)
             if any(lines[number + 2] != first[number + 2] for _, _, lines in models[1:]):
                 fail(f"line {number + 3}: constraint groups close differently")
             out.append(f"{indent}{edge}_constraint({TEMPLATE}) {{")
             out.append(f'{indent}  index_1("{index}");')
-            out.append(f'{indent}  values("{", ".join(f"{value:.5f}" for value in values)}");')
+            if check_files:
+                out.append(f'{indent}  index_2("{clock_index}");')
+                rows = ", ".join('"' + ", ".join(f"{value:.5f}" for value in row) + '"' for row in values)
+                out.append(f'{indent}  values({rows});')
+            else:
+                out.append(f'{indent}  values("{", ".join(f"{value:.5f}" for value in values)}");')
             out.append(first[number + 2])
             tables += 1
             number += 3
@@ -178,9 +196,13 @@ def join(models, library, limit, check_files):
         # Template beside the library's own
         if not template_written and re.match(r"^\s*(type \(|cell \()", line):
             out.extend([f"  lu_table_template({TEMPLATE}) {{",
-                        "    variable_1 : constrained_pin_transition;",
-                        f'    index_1("{index}");',
-                        "  }"])
+                        "    variable_1 : constrained_pin_transition;"])
+            if check_files:
+                out.append("    variable_2 : related_pin_transition;")
+            out.append(f'    index_1("{index}");')
+            if check_files:
+                out.append(f'    index_2("{clock_index}");')
+            out.append("  }")
             template_written = True
 
         out.append(line)
@@ -229,12 +251,14 @@ def main():
     parser.add_argument("models", nargs="+")
     arguments = parser.parse_args()
     models = read_models(arguments.models)
-    check_files = read_checks(arguments.checks)
-    out, tables, limited, mismatch = join(models, arguments.library, arguments.limit, check_files)
+    check_files, clocks = read_checks(arguments.checks) if arguments.checks else ({}, [0.0])
+    out, tables, limited, mismatch = join(models, arguments.library, arguments.limit, check_files, clocks)
     with open(arguments.out, "w") as handle:
         handle.write("\n".join(out) + "\n")
     slews = ", ".join(f"{slew:g}" for slew, _, _ in models)
-    source = (f"derated checks from the timer (without derates within {mismatch:.3f} ps of the models)"
+    source = (f"derated checks from the timer at clock transitions of "
+              f"{', '.join(f'{clock:g}' for clock in clocks)} ps (without derates within {mismatch:.3f} ps "
+              f"of the models)"
               if check_files else "checks from the models")
     print(f"view_tables: {arguments.out}: {tables} check tables over {slews} ps, {source}, "
           f"max_transition {arguments.limit:g} ps on {limited} data input pins")

@@ -58,7 +58,7 @@ if {[info exists ::env(HANDOFF_SLEWS)] && $::env(HANDOFF_SLEWS) ne ""} {
     write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(HANDOFF_DESIGN) $::env(HANDOFF_LIB)_at$slew
   }
   source flow/bank/view_checks.tcl
-  write_view_checks $data_inputs $::env(HANDOFF_SLEWS) $::env(HANDOFF_LIB)_at
+  write_view_checks $data_inputs $::env(HANDOFF_SLEWS) $::env(HANDOFF_CLOCK_SLEWS) $::env(HANDOFF_LIB)_at
 } else {
   write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name $::env(HANDOFF_DESIGN) $::env(HANDOFF_LIB)
 }

@@ -28,15 +28,16 @@ The views now hold each check as a table over the input transition, from 5 to 16
 input a transition limit, which the top's repair holds and sign-off's electrical check judges. The top's
 hand-off Liberty now drives its data inputs from the constraints' `BUFx2_ASAP7_75t_L`. A new own check,
 `make views-flat`, compares the slack through the views with flat timing at each of the 1,344 bank
-inputs, and fails the tabled views too: `write_timing_model` leaves the bank's 5% derates out of its
-check values, so those views read up to 21.2 ps above flat timing in setup at SS and 14.8 ps in hold
-at FF (top route 8 after its first ECO). The views now take their check values from the timer with the
-bank's derates, checked against the models without them. On an estimated top that cleared setup at SS
-(the views read 4.7 to 17.4 ps below flat) but left hold at FF up to 7.5 ps above flat on 668 of 1,336
-inputs, because the views still take an ideal edge at the bank's `clk`, where the top's tree gives 13.6 to
-29 ps at FF. That miss stands in `signoff/pending`, and release 2.1 has not been made. Top route 8, built on the tabled views, reached its first ECO with no bank input over 150 ps
-(295 ps in the release 2.0 tree at global route), flat setup +9.1 ps at SS, and seven top scan paths
-up to 6.6 ps short of hold at FF for the second ECO to repair (runs/top_route_8).
+inputs. It failed the first tabled views, on which top route 8 was built, by up to 21.2 ps in setup at
+SS and 14.8 ps in hold at FF: `write_timing_model` leaves the bank's 5% derates out of its check values,
+and the views took an ideal edge at the bank's `clk`. The views now take every check value from the
+timer with the bank's derates, checked against the models without them, as a table over both the data
+input's and the clock's transition (0 to 60 ps at `clk`). On route 8's layout after its first ECO those
+views read at most 2.4 ps above flat timing in setup at SS and 1.3 ps in hold at FF, within the check's
+5 ps. Top route 8 reached its first ECO with no bank input over 150 ps (295 ps in the release 2.0 tree at
+global route), flat setup +9.1 ps at SS, and seven top scan paths up to 6.6 ps short of hold at FF for
+the second ECO to repair (runs/top_route_8). Release 2.1 has not been made: the top must be built again
+on the present views and signed off.
 
 Since release 1.0, the flow builds the top's clock tree anew, gives the top a grid sized for the banks' current,
 and repairs the routed top by two scripted ECO stages (top route 7, runs/top_ir_1 and runs/top_eco_5; the
@@ -81,7 +82,7 @@ coverage check at both levels.
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, in release 2.0's `make signoff` from an empty `build/` (the databases of top route 7); release 1.0: SIGNOFF OPEN, 27 passed | release_2_0, top_eco_5, release_1_0 |
 | Top setup at SS with OCV | slack >= 0 | +7.1 ps (+148.0 at TT, +218.4 at FF), TNS 0; flat timing +7.1 ps at SS, +218.4 ps at FF | release_2_0, top_eco_5 |
 | Top hold at SS and FF | slack >= 0 | +6.9 ps at FF, +14.7 ps at TT, +25.8 ps at SS; flat timing +6.1 ps at FF, +21.9 ps at SS | release_2_0, top_eco_5 |
-| Bank views against flat timing | at most 5 ps above flat slack at every bank input, setup at SS and hold at FF | open: +5.9 to +21.2 ps at SS setup, +10.3 to +14.8 ps at FF hold (tabled views, top route 8 after its first ECO); listed in `signoff/pending` | top_route_8 |
+| Bank views against flat timing | at most 5 ps above flat slack at every bank input, setup at SS and hold at FF | met by the present views on top route 8's layout after its first ECO: at most +2.4 ps at SS setup and +1.3 ps at FF hold; the views route 8 was built on read up to +21.2 and +14.8 ps | top_route_8 |
 | Bank input transition | 150 ps at every corner | worst 115.1 ps at SS and 83.2 ps at FF (top route 8 after its first ECO); 295.3 ps at SS in the release 2.0 tree at global route | top_route_8 |
 | Top cells | 12,000 planned, 24,000 ceiling | 17,636 synthesised, 23,130 placed cells on the final database | release_2_0, top_eco_5 |
 | Top SLVT share | at most 25% of cells | 18.1% on the final database | release_2_0, top_eco_5 |
@@ -102,8 +103,7 @@ coverage check at both levels.
 
 ## Open items and known weaknesses
 
-- No item of the `signoff` command is open at either level in release 2.0. `signoff/pending` holds one
-  row of the project's own, `views_flat`, for the views' check against flat timing. `make signoff` from an empty
+- No sign-off item is open at either level, so `signoff/pending` is not kept. `make signoff` from an empty
   `build/` took 5 h 18 min 37 s on this machine, with other work beside it for its first hour and a half
   (runs/release_2_0); the top's detailed route and two ECO stages are 3 h 04 min of it.
 - The tree stage's estimate takes the clock wires on M5, and the routed ones run largely on M2 to M4 with
@@ -133,21 +133,26 @@ coverage check at both levels.
   limit of route 4; sign-off's electrical check passes in route 6.
 - Each bank's own multiplexers were held beside their banks in one trial and made the wiring worse
   (runs/top_route_4), so the placer keeps them between the ports and the banks.
-- The bank's views hold each input's setup and hold check as a table over the input transition (5 to
-  160 ps). `write_timing_model` leaves the bank's own 5% derates out of check values, so the check values
-  now come from the timer's slacks with the derates (`flow/bank/view_checks.tcl`), and the join refuses
-  them unless the values without derates equal the models' within 0.05 ps. The views still take the
-  clock at `clk` as an ideal edge. Top route 8 was built before the derates went in, and `make views-flat`
-  after its first ECO read its views above flat timing at every bank input, by 5.9 to 21.2 ps in setup at
-  SS and 10.3 to 14.8 ps in hold at FF. On an estimated top of the release 2.0 tree, release 2.0's views
-  read up to 64.4 ps above in setup (median 25.4 ps), the tables without derates up to 21.3 ps (median
-  8.4 ps), and the derated tables 4.7 to 17.4 ps below (passing). In hold at FF the derated tables read
-  +2.2 to +7.5 ps above flat, and 668 of 1,336 inputs fail the 5 ps tolerance. That residue follows the
-  top's clock edge at each bank's `clk` (13.6 ps at FF at banks 1, 2, 5 and 6, gap median +3.1 ps; 27 to
-  29 ps at banks 0, 3, 4 and 7, median +6.4 to +7.0 ps), and giving the bank's `clk` those edges in the
-  bank's session moves every input's hold slack by +3.4 and +6.5 ps. The check stays failing, in
-  `signoff/pending`, until the views carry the clock edge as well. The second ECO still gives the bank
-  inputs within 40 ps of setup their flat slack through calibrated output delays.
+- The bank's views hold each input's setup and hold check as a table over the data input's transition
+  (5 to 160 ps) and the clock's transition at `clk` (0 to 60 ps). `write_timing_model` writes single
+  values at one edge and leaves the bank's own 5% derates out, so the flow writes one model per data
+  transition and takes every check value from the timer's slacks with the derates
+  (`flow/bank/view_checks.tcl`); the join refuses them unless the values without derates at an ideal
+  clock edge equal the models' within 0.05 ps. `make views-flat` on top route 8 after its first ECO,
+  views minus flat slack (ps):
+
+  | Views | SS setup | FF hold | Over 5 ps |
+  | --- | --- | --- | --- |
+  | data transition tables (route 8 was built on these) | +5.9 to +21.2 | +10.3 to +14.8 | all |
+  | and the bank's derates | -8.1 to -4.7 | +2.5 to +6.4 | 385 in hold |
+  | and the clock transition at `clk` | +0.2 to +2.4 | -0.6 to +1.3 | none |
+
+  On an estimated top of the release 2.0 tree, release 2.0's views read up to 64.4 ps above flat in setup
+  at SS. The clock's transition matters because the top's tree gives the banks' `clk` 13.6 ps at FF at
+  banks 1, 2, 5 and 6 and 27 to 29 ps at banks 0, 3, 4 and 7. The views' output arcs are still taken at
+  an ideal clock edge, and `make views-flat` does not judge them. The second ECO still gives the bank
+  inputs within 40 ps of setup their flat slack through calibrated output delays; on views that agree
+  with flat timing it should find nothing to correct, which the next top build has to show.
 - The transition limits of top route 8's views were 150 ps at SS, 130 ps at TT and 110 ps at FF. At global
   route a pin at the end of a long wire kept 0.97 of its SS edge at FF (101.6 ps), which the repair left
   over 80% of the FF limit, so the limits are now 150 ps at every corner (Specification, section Input
