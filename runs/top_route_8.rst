@@ -266,3 +266,12 @@ Not run
 The second ECO, the final stage, sign-off and the rest of the own checks were not run on route 8. Its
 views are superseded: the limits are now 150 ps at every corner, and the checks carry the bank's derates
 and the clock's transition, so the next top is built from synthesis again.
+
+Trial on the present views
+--------------------------
+
+Commit e5b380f, the same bank, its views written again (derated checks over both transitions), and the
+top from synthesis through global route in a scratch area. Global route has no overflow. Through the
+views it reads +12.8 ps of setup at SS (route 8: +28.3 ps on views without the derates) and +0.5 ps of
+hold at FF with the flow's constraints. The worst bank input is 124.8 ps at SS (430 of 1,344 over 60 ps)
+and 88.8 ps at FF. Nothing beyond global route was run.
