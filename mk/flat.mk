@@ -5,6 +5,7 @@ FLAT_THREADS := 4
 FLAT_TIMEOUT := 1800
 FLAT_CORNERS ?= SS FF
 FLAT_ENFORCE ?= 1
+FLAT_MARGIN ?= 3
 FLAT_LIB_DIR ?= $(BUILD)/platform/asap7/lib/NLDM
 FLAT_TOP_NETLIST ?= $(BUILD)/top/final.v
 FLAT_TOP_SPEF ?= $(BUILD)/top/final.spef
@@ -15,12 +16,13 @@ FLAT_SDC ?= constraints/ldq_top_func.sdc
 FLAT_SIGNOFF_JSON ?= $(BUILD)/signoff/ldq_top/report.json
 FLAT_BANK_DRIVERS ?=
 FLAT_BANK_DRIVERS_MARGIN ?= 10
-FLAT_BANK_PINS ?=
 
 .PHONY: flat-timing flat-timing-report flat-timing-estimate
 
-# A corner that cannot run, or that has negative slack while FLAT_ENFORCE is 1, fails the target
-# after both corners have been reported.
+# A corner that cannot run, or whose setup or hold slack is under FLAT_MARGIN while FLAT_ENFORCE is 1,
+# fails the target after both corners have been reported. The margin of 3 ps covers the spread
+# between two machines that built release 2.0 from the same commit (setup +7.1 and +4.7 ps at SS,
+# hold +6.9 and +6.1 ps at FF, runs/release_2_0).
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@status=0; \
@@ -30,7 +32,7 @@ flat-timing:
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_TOP_ESTIMATED=$(FLAT_TOP_ESTIMATED) \
 	  FLAT_BANK_NETLIST=$(FLAT_BANK_NETLIST) FLAT_BANK_SPEF=$(FLAT_BANK_SPEF) FLAT_SDC=$(FLAT_SDC) \
 	  FLAT_SIGNOFF_JSON=$(FLAT_SIGNOFF_JSON) FLAT_ENFORCE=$(FLAT_ENFORCE) \
-	  FLAT_BANK_DRIVERS=$(FLAT_BANK_DRIVERS) FLAT_BANK_DRIVERS_MARGIN=$(FLAT_BANK_DRIVERS_MARGIN) FLAT_BANK_PINS=$(FLAT_BANK_PINS) \
+	  FLAT_BANK_DRIVERS=$(FLAT_BANK_DRIVERS) FLAT_BANK_DRIVERS_MARGIN=$(FLAT_BANK_DRIVERS_MARGIN) FLAT_MARGIN=$(FLAT_MARGIN) \
 	    timeout $(FLAT_TIMEOUT) sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl \
 	    > $$log 2>&1; \
 	  result=$$?; \

@@ -7,7 +7,7 @@
 
 GUARDS_OUT ?= $(BUILD)/guards
 GUARDS_THREADS ?= 4
-GUARDS_CASES := eco_mode eco_guides eco2_mode eco2_guides eco2_readback eco2_route
+GUARDS_CASES := eco_mode eco_guides eco2_mode eco2_guides eco2_route
 
 # $(1) case, $(2) expected FLW number, $(3) inputs as source=name, the source in $(TOP_SAVE) and the
 # name in the case's results folder, $(4) settings
@@ -32,7 +32,7 @@ endef
 GUARDS_RESULTS := results/asap7/ldq_top/base
 GUARDS_ECO_FILES := route.odb=5_2_route.odb route.sdc=5_1_grt.sdc $(GUARDS_RESULTS)/5_4_eco_in.spef=5_4_eco_in.spef
 GUARDS_ECO2_FILES := eco.odb=5_4_eco.odb route.sdc=5_1_grt.sdc $(GUARDS_RESULTS)/5_5_eco2_in.spef=5_5_eco2_in.spef
-GUARDS_ECO2_FLAT = TOP_ECO_BANK_DRIVERS=$(abspath $(TOP_ECO2_FLAT))/drivers.txt TOP_ECO_BANK_PINS=$(abspath $(TOP_ECO2_FLAT))/pins.txt
+GUARDS_ECO2_FLAT = TOP_ECO_BANK_DRIVERS=$(abspath $(TOP_ECO2_FLAT))/drivers.txt
 
 .PHONY: guards-top $(addprefix guard-,$(GUARDS_CASES))
 guards-top:
@@ -46,8 +46,6 @@ guard-eco2_mode:
 	$(call guard_case,eco2_mode,0993,$(GUARDS_ECO2_FILES),$(TOP_ECO2_SETTINGS) $(GUARDS_ECO2_FLAT))
 guard-eco2_guides:
 	$(call guard_case,eco2_guides,0946,$(GUARDS_ECO2_FILES),$(TOP_ECO2_SETTINGS) $(GUARDS_ECO2_FLAT))
-guard-eco2_readback:
-	$(call guard_case,eco2_readback,0950,$(GUARDS_ECO2_FILES),$(TOP_ECO2_SETTINGS) $(GUARDS_ECO2_FLAT))
 # The route from the second ECO's placed database, with the pins that its own route freed
 guard-eco2_route:
 	$(call guard_case,eco2_route,0947,$(GUARDS_RESULTS)/5_5_eco2_placed.odb=5_5_eco2_placed.odb route.sdc=5_1_grt.sdc \

@@ -182,15 +182,14 @@ top-eco: top-route
 	fi
 
 # Second ECO on the first one's extraction, with flat timing at SS. Each top net into a bank on a
-# setup path within 40 ps in flat timing gets a repeater where its bank inputs are over 150 ps, then
-# setup repair at 25 ps, through the views and through output delays that make each listed bank
-# input read its flat slack, and hold repair at 8 ps. The changed nets get new guides and are routed
-# around the wires kept (TOP_ECO_ROUTE = kept). The margin of 40 ps covers the shift that the full
-# route of the first ECO gave nets without a repeater: a bank input net at +10 ps or more before the
-# route read -15.8 ps after it with a margin of 10 ps (runs/top_eco_2). With repeaters from 60 ps
-# (runs/top_eco_3), the nets under 100 ps lost flat slack through the ECO on 16 of 22 and those over
-# 180 ps gained on 9 of 10; the views read up to 46 ps above flat timing at the bank inputs, which
-# the targets now carry (runs/top_eco_4).
+# setup path within 40 ps in flat timing gets a repeater where its bank inputs are over 150 ps, the
+# views' transition limit, then setup repair at 25 ps and hold repair at 8 ps through the views. The
+# changed nets get new guides and are routed around the wires kept (TOP_ECO_ROUTE = kept). The margin
+# of 40 ps covers the shift that the full route of the first ECO gave nets without a repeater: a bank
+# input net at +10 ps or more before the route read -15.8 ps after it with a margin of 10 ps
+# (runs/top_eco_2). Up to release 2.0 this stage also gave each listed bank input an output delay that
+# made it read its flat slack, since the views then read up to 46 ps above flat timing; views with
+# check tables read within 2.4 ps of it (runs/top_route_8), so those targets were removed.
 TOP_ECO2_FLAT_MARGIN := 40
 TOP_ECO2_SETTINGS = TOP_ECO_BANK_SLEW=150 TOP_ECO_HOLD_MARGIN=8 TOP_ECO_SETUP_MARGIN=25 TOP_ECO2_FLAT_MARGIN=$(TOP_ECO2_FLAT_MARGIN) \
 	TOP_ECO_ROUTE=kept
@@ -206,10 +205,10 @@ top-eco2: top-eco
 	  { $(MAKE) --no-print-directory flat-timing FLAT_OUT=$(TOP_ECO2_FLAT) FLAT_CORNERS=SS FLAT_ENFORCE=0 \
 	      FLAT_TOP_NETLIST=$(TOP_RESULTS)/5_5_eco2_in.v FLAT_TOP_SPEF=$(TOP_RESULTS)/5_5_eco2_in.spef \
 	      FLAT_SIGNOFF_JSON=$(TOP_ECO2_FLAT)/none FLAT_BANK_DRIVERS=$(TOP_ECO2_FLAT)/drivers.txt \
-	      FLAT_BANK_DRIVERS_MARGIN=$(TOP_ECO2_FLAT_MARGIN) FLAT_BANK_PINS=$(TOP_ECO2_FLAT)/pins.txt && \
-	    test -f $(TOP_ECO2_FLAT)/drivers.txt && test -f $(TOP_ECO2_FLAT)/pins.txt; } && \
+	      FLAT_BANK_DRIVERS_MARGIN=$(TOP_ECO2_FLAT_MARGIN) && \
+	    test -f $(TOP_ECO2_FLAT)/drivers.txt; } && \
 	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO2_SETTINGS) \
-	    TOP_ECO_BANK_DRIVERS=$(abspath $(TOP_ECO2_FLAT))/drivers.txt TOP_ECO_BANK_PINS=$(abspath $(TOP_ECO2_FLAT))/pins.txt \
+	    TOP_ECO_BANK_DRIVERS=$(abspath $(TOP_ECO2_FLAT))/drivers.txt \
 	    run RUN_SCRIPT=$(CURDIR)/flow/top/eco2.tcl RUN_LOG_NAME_STEM=5_5_eco2 && \
 	  $(call top_eco_route,flow/top/eco2_route.tcl,5_5_eco2_route,$(TOP_ECO2_SETTINGS)) && \
 	  cp $(TOP_RESULTS)/5_5_eco2.odb $(TOP_SAVE)/eco2.odb && \

@@ -241,9 +241,7 @@ proc report_check {side title} {
 lassign [report_check max "setup"] setup_wns setup_tns setup_count
 lassign [report_check min "hold"] hold_wns hold_tns hold_count
 
-# Top drivers of bank inputs on setup paths under the margin, for the ECO
-# The bank's views are written at an ideal input slew, so a slow edge at a bank input costs
-# flat slack that the views do not show. The ECO puts repeaters on the nets of the top cells listed.
+# Top drivers of bank inputs on setup paths under the margin, for the second ECO's repeaters
 if {[info exists ::env(FLAT_BANK_DRIVERS)] && $::env(FLAT_BANK_DRIVERS) ne ""} {
   set margin [setting FLAT_BANK_DRIVERS_MARGIN]
   set drivers [dict create]
@@ -296,15 +294,6 @@ if {[info exists ::env(FLAT_BANK_DRIVERS)] && $::env(FLAT_BANK_DRIVERS) ne ""} {
   }
   close $handle
   note "bank drivers  [dict size $drivers] top cells drive bank inputs on setup paths under $margin ps, $::bank_to_bank bank-to-bank links left out"
-  # Each bank input on those paths with its worst flat slack, for the ECO's setup targets
-  if {[info exists ::env(FLAT_BANK_PINS)] && $::env(FLAT_BANK_PINS) ne ""} {
-    set handle [open $::env(FLAT_BANK_PINS) w]
-    dict for {port slack} $bank_pins {
-      puts $handle [format "%s %.1f" $port $slack]
-    }
-    close $handle
-    note "bank pins     [dict size $bank_pins] bank inputs on those paths"
-  }
 }
 
 # Worst slack through every bank input, for the comparison with the bank's views
@@ -385,11 +374,13 @@ note [format "flat_timing: %s setup WNS %.1f ps TNS %.1f ps %d violating, hold W
 note "flat_timing: $corner $signoff"
 close $report
 
-if {$setup_wns < 0 || $hold_wns < 0} {
-  if {[setting FLAT_ENFORCE] eq "1"} {
-    puts "flat_timing: FAIL $corner negative slack, see $report_file"
+if {[setting FLAT_ENFORCE] eq "1"} {
+  set margin [setting FLAT_MARGIN]
+  if {$setup_wns < $margin || $hold_wns < $margin} {
+    puts "flat_timing: FAIL $corner slack under the margin of $margin ps, see $report_file"
     exit 1
   }
+} elseif {$setup_wns < 0 || $hold_wns < 0} {
   puts "flat_timing: $corner negative slack, reported only"
 }
 exit 0

@@ -41,11 +41,9 @@ foreach net [$block getNets] {
 }
 
 # Bank input drivers
-# The bank's views are written at an ideal input slew, so a slow edge at a bank input costs setup
-# slack that only flat timing shows. The slow edges come from long wires, whose resistance keeps
-# the slew up whatever the driver's size, so each bank input net that flat timing lists gets a
-# repeater halfway between its driver and the bank pins where the slew there is over the target
-# at SS. The target is set where a repeater gains more inside the bank than it costs in the top.
+# A long wire keeps a bank input's edge slow whatever the driver's size, and the views charge the
+# slow edge inside the bank. Each bank input net that flat timing lists at SS gets a repeater halfway
+# between its driver and the bank pins where the edge there is over the views' transition limit.
 # The new nets have no parasitics until the final extraction, so flat timing after the route
 # judges the result.
 set bank_slew $::env(TOP_ECO_BANK_SLEW)
@@ -114,83 +112,15 @@ close $handle
 utl::info FLW 943 "eco2: $listed bank input drivers listed, $repeaters repeaters"
 eco_report "after bank repeaters"
 
-# Flat setup targets at the bank inputs
-# The views hold the path inside a bank from each input at one value, written at an ideal input
-# slew, so a bank input's setup slack through the views can be well above its flat slack. Each bank
-# input that flat timing lists under its margin, with a flat slack below the views' slack, gets an
-# output delay referenced to its bank's clock pin, set so that the input's slack in this session
-# reads its flat slack. The setup repair below then works on these inputs to its margin in flat
-# terms. An input behind a new repeater keeps the views alone, since its flat slack was read before
-# the repeater. The output delays live in this session only and are written nowhere.
-set targets 0
-set target_names {}
-set largest_gap 0
-set handle [open $::env(TOP_ECO_BANK_PINS)]
-foreach line [split [read $handle] "\n"] {
-  if {[llength $line] != 2} {
-    continue
-  }
-  lassign $line name flat
-  set pin [get_pins -quiet $name]
-  if {![llength $pin] || [get_property [get_cells -of_objects $pin] ref_name] ne "ldq_bank"} {
-    utl::error FLW 949 "eco2: flat timing names bank input $name, which is not a bank pin in the database"
-  }
-  set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
-  if {[string match eco_bank_rep_* [get_full_name $driver]]} {
-    continue
-  }
-  set view [get_property $pin slack_max]
-  if {$flat >= $view} {
-    continue
-  }
-  set path_end [find_timing_paths -path_delay max -to $pin]
-  set clock [get_property $path_end endpoint_clock]
-  set clock_pin [get_property $path_end endpoint_clock_pin]
-  # The output delay's slack moves one for one with its value: a probe value that surely binds
-  # gives the offset, and the value is then set to read the flat slack.
-  set probe 1000.0
-  set_output_delay -max $probe -clock $clock -reference_pin $clock_pin $pin
-  set probed [get_property $pin slack_max]
-  set_output_delay -max [expr {$probe + $probed - $flat}] -clock $clock -reference_pin $clock_pin $pin
-  set reads [get_property $pin slack_max]
-  if {abs($reads - $flat) > 0.5} {
-    utl::error FLW 950 [format "eco2: %s reads %.1f ps, not its flat %.1f ps" $name $reads $flat]
-  }
-  set largest_gap [expr {max($largest_gap, $view - $flat)}]
-  lappend target_names $name
-  incr targets
-}
-close $handle
-utl::info FLW 951 [format "eco2: %d bank inputs given their flat setup slack, largest gap to the views %.1f ps" \
-  $targets $largest_gap]
-eco_report "with flat targets"
-proc eco_target_report {tag} {
-  set worst ""
-  set worst_pin "none"
-  foreach name $::target_names {
-    set slack [get_property [get_pins $name] slack_max]
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-      set worst_pin $name
-    }
-  }
-  if {$worst ne ""} {
-    utl::info FLW 952 [format "eco2 %s: flat setup targets worst %.1f ps at %s" $tag $worst $worst_pin]
-  }
-}
-eco_target_report "before repair"
-
 # Data paths
-# Setup is repaired through the views and the flat targets with a margin that covers what the full
-# route moves, and hold after it, since hold repair keeps the setup slack that it finds. The repair
-# neither clones gates nor buffers nets: the new wires of either would be timed here without
-# parasitics, and a clone on a target path once read 50 ps worse in flat timing after the route.
+# Setup is repaired through the views with a margin that covers what the full route moves, and hold
+# after it, since hold repair keeps the setup slack that it finds. The repair neither clones gates nor
+# buffers nets: the new wires of either would be timed here without parasitics, and a clone on a bank
+# input path once read 50 ps worse in flat timing after the route.
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering -verbose
 eco_report "after setup repair"
-eco_target_report "after setup repair"
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 eco_report "after repair"
-eco_target_report "after repair"
 
 # Placement of new and resized cells only
 set changed {}
