@@ -138,8 +138,16 @@ global_connect
 utl::info FLW 932 "eco: $resized clock buffer steps up, $split clock nets split"
 
 # Data paths
+# The repair runs inside an incremental global route. Without it, the first cell that the setup
+# repair resized on a routed database crashed the router's database callback (signal 11 in
+# grt::GlobalRouter::addDirtyNet, OpenROAD 26Q2). That route only estimates the changed nets for
+# the repair, so congestion is allowed there; the guides come from the global route below.
+source $::env(FASTROUTE_TCL)
+source $::env(LDQ_ROOT)/flow/top/global_route_pre.tcl
+global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -verbose
 repair_timing -setup -setup_margin $setup_margin -verbose
+global_route -end_incremental -allow_congestion
 
 # Placement of new and resized cells only
 set changed {}
@@ -206,8 +214,6 @@ if {$::env(TOP_ECO_ROUTE) eq "all"} {
 } elseif {$::env(TOP_ECO_ROUTE) ne "kept"} {
   utl::error FLW 991 "eco: TOP_ECO_ROUTE is $::env(TOP_ECO_ROUTE), not kept or all"
 }
-source $::env(FASTROUTE_TCL)
-source $::env(LDQ_ROOT)/flow/top/global_route_pre.tcl
 global_route -congestion_iterations 30
 write_guides $guides
 set input [open $guides]

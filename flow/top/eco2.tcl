@@ -117,9 +117,15 @@ eco_report "after bank repeaters"
 # after it, since hold repair keeps the setup slack that it finds. The repair neither clones gates nor
 # buffers nets: the new wires of either would be timed here without parasitics, and a clone on a bank
 # input path once read 50 ps worse in flat timing after the route.
+# As in the first ECO, the repair runs inside an incremental global route, without which a resized
+# cell crashed the router's database callback.
+source $::env(FASTROUTE_TCL)
+source $::env(LDQ_ROOT)/flow/top/global_route_pre.tcl
+global_route -start_incremental
 repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering -verbose
 eco_report "after setup repair"
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
+global_route -end_incremental -allow_congestion
 eco_report "after repair"
 
 # Placement of new and resized cells only
@@ -183,8 +189,6 @@ if {![llength $changed] && ![dict size $nets]} {
 # Guides
 # The global router routes only the nets without wires, around the wires kept, and writes the
 # database's guides for every other net, so the guides stay those of the first ECO's route.
-source $::env(FASTROUTE_TCL)
-source $::env(LDQ_ROOT)/flow/top/global_route_pre.tcl
 global_route -congestion_iterations 30 -verbose
 write_guides $guides
 set input [open $guides]
