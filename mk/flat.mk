@@ -21,8 +21,8 @@ FLAT_BANK_DRIVERS_MARGIN ?= 10
 
 # A corner that cannot run, or whose setup or hold slack is under FLAT_MARGIN while FLAT_ENFORCE is 1,
 # fails the target after both corners have been reported. The margin of 3 ps covers the spread
-# between two machines that built release 2.0 from the same commit (setup +7.1 and +4.7 ps at SS,
-# hold +6.9 and +6.1 ps at FF, runs/release_2_0).
+# between two machines that built release 2.0 from the same commit (setup +7.1 and +4.7 ps at SS and
+# hold +6.1 ps at FF on both, runs/rebuild_2_0).
 flat-timing:
 	@mkdir -p $(FLAT_OUT)
 	@status=0; \

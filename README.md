@@ -222,7 +222,7 @@ calls it.
 | `make bank-cts`, `bank-route`, `bank-final`, `bank-views`, `bank-clock-report` | the bank's back end, its timing views and clock report |
 | `make xprop`, `scan-sim-bank`, `scan-sim-top`, `scan-sim-bank-planted`, `scan-sim-top-planted` | four-state reset simulation, scan shift simulation through every chain, and the same with a planted inverted link, which must fail exactly its chain |
 | `make top-clock-report`, `check-vt-bank`, `check-vt-top` | the top's clock tree at each corner, the SLVT share of both final databases |
-| `make flat-timing` | flat timing of the top with the eight banks linked in, at SS and FF |
+| `make flat-timing` | flat timing of the top with the eight banks linked in, at SS and FF, failing under 3 ps of setup or hold slack |
 | `make views-flat`, `views-flat-planted` | slack through the bank's views against flat timing at every bank input, setup at SS and hold at FF, failing on a gap over 5 ps; and the same with views written at an ideal input edge, which must fail |
 | `make view-tables-planted` | the join of the bank's models into check tables, given a model that differs outside its checks, which it must refuse |
 | `make stage-checksums` | md5 of every saved stage of both levels, and of each database's DEF, in `build/checksums.txt` |
@@ -236,9 +236,10 @@ runs the detailed router on 12 threads. `make top-eco` extracts the routed top a
 or setup misses its target, repairs it and routes the changed nets again around the wires that it keeps;
 a route that meets every target passes through unchanged. `make top-eco2` extracts that result again and
 runs flat timing at SS, which lists the bank inputs on setup paths within 40 ps: a net whose bank inputs
-are over 150 ps gets a repeater, every other listed input an output delay that makes it read its flat
-slack in the ECO's session, then setup (25 ps of margin) and hold (8 ps) are repaired and the changed nets
-routed around the wires kept. Where the detailed router of either ECO stops with DRT-1231 (a pin without
+are over 150 ps gets a repeater, then setup (25 ps of margin) and hold (8 ps) are repaired through the
+views and the changed nets routed around the wires kept. Both ECO stages repair inside an incremental
+global route, because a resize on the routed database otherwise crashes OpenROAD 26Q2 (signal 11 in
+`grt::GlobalRouter::addDirtyNet`). Where the detailed router of either ECO stops with DRT-1231 (a pin without
 an access point) on a net whose wires were kept, the stage routes again with that net's wires removed as
 well, up to four attempts. A top built in another work area,
 or on an earlier bank, is judged by pointing sign-off's variables at it, as top route 2 was:
