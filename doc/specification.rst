@@ -1092,6 +1092,11 @@ setup at SS and hold at FF. It fails where the views read more than 5 ps above f
 which the first ECO repairs setup and hold through the views, so that an error of the views within it is
 covered by that repair. Views written at an ideal edge must fail it (``make views-flat-planted``).
 
+Flat timing of the routed top with the eight banks linked in (``make flat-timing``) must show at least
+3 ps of setup and hold slack at SS and FF. The margin covers what a rebuild on another machine can
+move: release 2.0, built from one commit on two machines of the same kind, read +7.1 and +4.7 ps of
+flat setup at SS, and +6.1 ps of flat hold at FF on both.
+
 Two more things separate a model from flat timing. ``write_timing_model`` leaves the bank's 5% derates
 and its clock uncertainty out of the check values, and the models take the clock at ``clk`` as an ideal
 edge, while the top's tree gives the banks 13.6 to 29 ps at FF and 25 to 36 ps at SS. A slower clock edge

@@ -162,11 +162,13 @@ coverage check at both levels.
   differs between two runs here at 6 threads, in the order of stored pins only, so `make stage-checksums`
   gives each database's DEF checksum as well.
 - Every guard of the ECO stages, of flat timing's list of bank inputs and of the IR check's spread model
-  has now been seen failing on a planted fault: FLW-0942 and FLW-0949 (runs/top_eco_4), FLW-0994 to
-  FLW-0997 and both failures of the route loop (runs/top_eco_5), and FLW-0946, 0947, 0950, 0991, 0992,
-  0993, flat timing's two guards and the IR check's three (runs/guards_1, `make guards-top guards-flat
-  guards-ir` on a routed top; not part of CI). The IR check's planted fault at four times the bank power
-  fails (3.02% and 2.97%).
+  has been seen failing on a planted fault: FLW-0942 (runs/top_eco_4), FLW-0994 to FLW-0997 and both
+  failures of the route loop (runs/top_eco_5), and FLW-0946, 0947, 0991, 0992, 0993, flat timing's two
+  guards and the IR check's three (runs/guards_1, `make guards-top guards-flat guards-ir` on a routed
+  top; not part of CI). After the ECO stages moved their repair into an incremental global route, the
+  cases of FLW-0991, 0992, 0993 and 0946 were run again on top route 8's databases and pass
+  (runs/release_2_1); FLW-0947's case was not. FLW-0949 and FLW-0950 went with the second ECO's setup
+  targets. The IR check's planted fault at four times the bank power fails (3.02% and 2.97%).
 - The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing
   at the top may lose inside a bank. Flat timing after the second ECO shows no hold miss inside a bank
   (+6.1 ps at worst at FF in routes 6 and 7).
