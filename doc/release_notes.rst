@@ -17,6 +17,16 @@ Not released. Release 2.0 stays the signed-off release until a ``make signoff`` 
 - New own checks: ``make views-flat`` (views against flat timing at every bank input, within 5 ps) with
   ``make views-flat-planted``, and ``make view-tables-planted``.
 - ``make signoff`` ends with ``make stage-checksums``, so that a rebuild can be compared stage by stage.
+- The second ECO keeps its repeaters on bank input nets over 150 ps and repairs setup and hold through the
+  views alone. Its output delays calibrated to flat slack are removed.
+- Both ECO stages repair inside an incremental global route, which avoids a crash of OpenROAD 26Q2 when
+  setup repair resizes a cell on the routed database.
+- Flat timing fails under 3 ps of setup or hold slack (Specification, section Input transition at the
+  bank).
+
+The run that is to make release 2.1 started from an empty build folder and was stopped during the top's
+sign-off (runs/release_2_1). The bank signed off in it. The top failed sign-off's port skew at SS
+(72.0 ps against 62.5 ps), so release 2.0 stays the signed-off release.
 
 Release 2.0
 -----------

@@ -319,3 +319,13 @@ cause of each change.
      - 0 (router)
      - 68,826 die
      - top_route_8
+   * - release 2.1 run: ``make signoff`` from an empty build folder on the tabled views, first part
+     - 5a3ce0a
+     - GDS and part of the top's sign-off; bank SIGNOFF PASS, top port skew 72.0 ps over 62.5 ps
+     - +25.9 (views, second ECO's session)
+     - 0
+     - +8.1 (second ECO's session)
+     - 0
+     - 0 (router)
+     - 68,826 die
+     - release_2_1

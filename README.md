@@ -36,8 +36,13 @@ input's and the clock's transition (0 to 60 ps at `clk`). On route 8's layout af
 views read at most 2.4 ps above flat timing in setup at SS and 1.3 ps in hold at FF, within the check's
 5 ps. Top route 8 reached its first ECO with no bank input over 150 ps (295 ps in the release 2.0 tree at
 global route), flat setup +9.1 ps at SS, and seven top scan paths up to 6.6 ps short of hold at FF for
-the second ECO to repair (runs/top_route_8). Release 2.1 has not been made: the top must be built again
-on the present views and signed off.
+the second ECO to repair (runs/top_route_8). Release 2.1 is not made yet. Its `make signoff`, started
+from an empty `build/` on these views, built both levels to GDS and was stopped during the top's sign-off
+at the end of a working session (runs/release_2_1). The bank signed off (SIGNOFF PASS, 30 checks), the
+top's route and both ECOs routed to 0 violations, and no bank input is over 150 ps (worst 142.2 ps at SS
+on the route's extraction). The top's sign-off failed its clocks check on port skew at SS, 72.0 ps
+against 62.5 ps on 21 of 1,255 port registers (49.0 ps in release 2.0); slack, electrical, power, IR and
+the other checks that had run passed. The project's own checks have not run on it.
 
 Since release 1.0, the flow builds the top's clock tree anew, gives the top a grid sized for the banks' current,
 and repairs the routed top by two scripted ECO stages (top route 7, runs/top_ir_1 and runs/top_eco_5; the
@@ -103,13 +108,20 @@ coverage check at both levels.
 
 ## Open items and known weaknesses
 
-- No sign-off item is open at either level, so `signoff/pending` is not kept. `make signoff` from an empty
+- No sign-off item is open at either level of release 2.0, so `signoff/pending` is not kept. The run that
+  is to make release 2.1 fails port skew at the top (72.0 ps against 62.5 ps at SS, 21 port registers
+  late on the `clk` tree, worst `u_merge.rej_out_age[8]`), whose cause has not been examined
+  (runs/release_2_1). `make signoff` from an empty
   `build/` took 5 h 18 min 37 s on this machine, with other work beside it for its first hour and a half
   (runs/release_2_0); the top's detailed route and two ECO stages are 3 h 04 min of it.
 - The tree stage's estimate takes the clock wires on M5, and the routed ones run largely on M2 to M4 with
   a via stack at each pin. One branch net of ten leaf buffers read 57.7 ps there and 99.2 ps at SS after
   extraction, and only the ECO brought it under the limit. Route 5 and the repair of the built tree that
   did not converge are in runs/top_route_5.
+- Both ECO stages repair inside an incremental global route. On this machine's OpenROAD (26Q2) the first
+  cell that setup repair resized on a routed database crashed the router's database callback (signal 11
+  in `grt::GlobalRouter::addDirtyNet`); the incremental route avoids it, and its congestion is allowed,
+  since it serves only the repair's estimates of the changed nets (runs/release_2_1).
 - Both ECO stages route only their changed nets around the wires that they keep (55 and 56 min in route 7,
   against 1 h 28 min and 1 h 05 min for the full routes of route 6). The detailed router stops with
   DRT-1231 (a pin without an access point) on a few nets that the ECO did not touch, and the stage routes
@@ -150,9 +162,10 @@ coverage check at both levels.
   On an estimated top of the release 2.0 tree, release 2.0's views read up to 64.4 ps above flat in setup
   at SS. The clock's transition matters because the top's tree gives the banks' `clk` 13.6 ps at FF at
   banks 1, 2, 5 and 6 and 27 to 29 ps at banks 0, 3, 4 and 7. The views' output arcs are still taken at
-  an ideal clock edge, and `make views-flat` does not judge them. The second ECO still gives the bank
-  inputs within 40 ps of setup their flat slack through calibrated output delays; on views that agree
-  with flat timing it should find nothing to correct, which the next top build has to show.
+  an ideal clock edge, and `make views-flat` does not judge them. The second ECO no longer gives bank
+  inputs output delays calibrated to their flat slack. In the release 2.1 run flat setup after the
+  first ECO was +41.5 ps at SS, so no bank input was within the 40 ps that the second ECO looks at
+  (runs/release_2_1).
 - The transition limits of top route 8's views were 150 ps at SS, 130 ps at TT and 110 ps at FF. At global
   route a pin at the end of a long wire kept 0.97 of its SS edge at FF (101.6 ps), which the repair left
   over 80% of the FF limit, so the limits are now 150 ps at every corner (Specification, section Input
