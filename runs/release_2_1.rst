@@ -161,8 +161,8 @@ electrical, parasitics, power, ir, routing, lvs, equiv, crossings, gatesim and t
    FAIL  clocks       15 of 16 items passed, 327 s
            fail port_skew/func/SS/clk: 0.071953 ns (at most 0.0625), u_merge.rej_out_age[8]$_DFFE_PP_/CLK at 0.5794, mean 0.5075; 21 of 1255 port registers over
 
-Release 2.0 read 49.0 ps of port skew against the same 62.5 ps limit. Twenty-one port registers now take
-their clock more than 62.5 ps after the mean of the 1,255 port registers, the worst 72.0 ps after it.
+Release 2.0 read 49.0 ps of port skew against the same 62.5 ps limit. Twenty-one of the 1,255 port registers now take
+their clock more than 62.5 ps from the port registers' mean, the worst 72.0 ps after it.
 Which tree change placed them so late (the tree stage on this placement, the first ECO's step-up of one
 clock buffer, or the hold buffers) was not examined; the tree stage's own report on this run read no
 register more than 62.5 ps from the registers' mean, but it balances all 1,792 registers of ``clk``,
