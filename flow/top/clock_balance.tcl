@@ -131,8 +131,10 @@ namespace eval ldq_clock_balance {
     expr {$sum / [llength $terms]}
   }
 
-  # Groups under the clock's tree: {entry_term kind registers offset}. The free registers enter at
-  # the highest tree buffer that leads to them alone.
+  # Groups under the clock's tree: {entry_terms kind registers offset}. A group's steps go in front
+  # of its entry terms. A bank enters at its clock pin and a clock gate's registers at the gate.
+  # The free registers form a group for each net of their subtree that drives registers (see
+  # free_groups).
   proc groups {root_name bank_insertion} {
     set block [ord::get_db_block]
     set found {}
@@ -147,12 +149,12 @@ namespace eval ldq_clock_balance {
         set inst [$term getInst]
         set master [$inst getMaster]
         if {[$master isBlock]} {
-          lappend found [list $term bank {} $bank_insertion]
+          lappend found [list [list $term] bank {} $bank_insertion]
         } elseif {[string match "ICG*" [$master getName]]} {
           if {[[$term getMTerm] getName] eq "CLK"} {
             set regs [registers [output_net $inst]]
             if {[llength $regs]} {
-              lappend found [list $term gate $regs 0]
+              lappend found [list [list $term] gate $regs 0]
             }
           }
         } elseif {[regexp {^(BUF|CKBUF|HB)} [$master getName]]} {
@@ -161,11 +163,54 @@ namespace eval ldq_clock_balance {
             continue
           }
           if {[only_registers $below]} {
-            lappend found [list $term free [registers $below] 0]
+            lappend found {*}[free_groups $term]
           } else {
             lappend pending $below
           }
         }
+      }
+    }
+    return $found
+  }
+
+  # Groups of the free registers below the tree buffer whose input is entry: one for each net that
+  # drives registers. The free registers had been one group, padded at the top of their subtree,
+  # which left the spread inside the subtree to the tree builder: on the detailed route of the
+  # release 2.1 run's first part (runs/release_2_1) their port registers read from 24 ps before to
+  # 68 ps after the mean of the top's port registers (SS, late arrivals with the 5% derates), where
+  # the registers of every clock gate read within 25 ps of it. A net whose loads are all registers
+  # is entered at its driving buffer; a net that also drives buffers is entered at its registers'
+  # clock pins, so that its steps delay those registers alone.
+  proc free_groups {entry} {
+    set found {}
+    set pending [list [list $entry [output_net [$entry getInst]]]]
+    while {[llength $pending]} {
+      lassign [lindex $pending 0] input net
+      set pending [lrange $pending 1 end]
+      set regs {}
+      set buffers 0
+      foreach term [$net getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set master [[$term getInst] getMaster]
+        if {[regexp {^(BUF|CKBUF|HB)} [$master getName]]} {
+          set next [output_net [$term getInst]]
+          if {$next ne "NULL"} {
+            lappend pending [list $term $next]
+          }
+          incr buffers
+        } elseif {[regexp {^S?DF} [$master getName]]} {
+          lappend regs $term
+        }
+      }
+      if {![llength $regs]} {
+        continue
+      }
+      if {$buffers == 0} {
+        lappend found [list [list $input] free $regs 0]
+      } else {
+        lappend found [list $regs free $regs 0]
       }
     }
     return $found
@@ -200,13 +245,13 @@ namespace eval ldq_clock_balance {
   proc latencies {groups} {
     set result {}
     foreach group $groups {
-      lassign $group term kind regs offset
+      lassign $group terms kind regs offset
       if {$kind eq "bank"} {
-        set value [expr {[arrival $term] + $offset}]
+        set value [expr {[arrival [lindex $terms 0]] + $offset}]
       } else {
         set value [mean_arrival $regs]
       }
-      lappend result [list $term $kind $value]
+      lappend result [list $terms $kind $value]
     }
     return $result
   }
@@ -221,21 +266,29 @@ namespace eval ldq_clock_balance {
     set added 0
     set padded 0
     foreach item $values {
-      lassign $item term kind value
+      lassign $item terms kind value
       set steps [expr {int(floor(($target - $value - $tolerance) / $step_delay))}]
       if {$steps <= 0} {
         continue
       }
       incr padded
-      lassign [$term getAvgXY] found x y
+      # The steps stand at the entry pin, or at the centre of the registers that they drive
       set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-      set inst_name [[$term getInst] getName]
-      set pin [get_pins $inst_name/[[$term getMTerm] getName]]
+      set sum_x 0.0
+      set sum_y 0.0
+      set pins {}
+      foreach term $terms {
+        lassign [$term getAvgXY] found x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        lappend pins [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+      }
+      set location [list [expr {$sum_x / [llength $terms] / $dbu}] [expr {$sum_y / [llength $terms] / $dbu}]]
       for {set index 0} {$index < $steps} {incr index} {
-        set net [get_nets -of_objects $pin]
+        set net [get_nets -of_objects [lindex $pins 0]]
         set name "clkpad_${tag}_[incr ::ldq_clock_balance::counter]"
-        insert_buffer -buffer_cell $step_cell -net $net -load_pins $pin \
-          -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] -buffer_name $name -net_name ${name}_net
+        insert_buffer -buffer_cell $step_cell -net $net -load_pins $pins \
+          -location $location -buffer_name $name -net_name ${name}_net
         incr added
       }
     }
@@ -350,8 +403,12 @@ namespace eval ldq_clock_balance {
     set high [tcl::mathfunc::max {*}$numbers]
     utl::info FLW 953 [format "clock_balance: %s %d groups, latency %.1f to %.1f ps" $root_name [llength $values] $low $high]
     foreach item [lsort -real -index 2 $values] {
-      lassign $item term kind value
-      utl::info FLW 954 [format "clock_balance:   %-5s %7.1f %s" $kind $value [[$term getInst] getName]]
+      lassign $item terms kind value
+      set where [[[lindex $terms 0] getInst] getName]
+      if {[llength $terms] > 1} {
+        set where "[llength $terms] registers from $where"
+      }
+      utl::info FLW 954 [format "clock_balance:   %-5s %7.1f %s" $kind $value $where]
     }
   }
 }
