@@ -594,12 +594,21 @@ axis, and legalisation then packs them at one end of the band (top route 6). The
 3. moves every tree buffer to the centre of the clock pins that it serves, and gives each register to the
    nearest leaf of its subtree,
 4. puts a repeater halfway to every clock load more than 45 um from its driver, and
-5. pads each group of registers (the free registers, each clock gate's registers, each bank with the
-   insertion delay in its views) with ``BUFx4`` steps up to the latest group.
+5. pads each group of registers (the registers of each net of the free registers' subtree that drives
+   registers, each clock gate's registers, each bank with the insertion delay in its views) with ``BUFx4``
+   steps up to the latest group.
 
 The banks' own tree makes them the latest group anywhere lower in the tree, so on the root net they set
-no padding for the rest. The ECO stage after the detailed route upsizes or splits the driver of any net
-with a clock pin over 57 ps at SS in the extracted layout.
+no padding for the rest. The free registers were one group up to the first part of the release 2.1 run,
+padded at the top of their subtree, which left the spread inside that subtree to the tree builder: on that
+run's detailed route their port registers read from 24 ps before to 68 ps after the mean of the top's port
+registers at SS, where the registers of each clock gate read within 25 ps of it (runs/release_2_1).
+
+The ECO stage after the detailed route upsizes or splits the driver of any net with a clock pin over 57 ps
+at SS in the extracted layout. Before each ECO's detailed route, the inner clock nets that it changed (nets
+whose loads are all tree buffers) are globally routed again with the signal layers set to the clock's, M4 to
+M7, and those guides replace theirs. The ECO's own global route, around the wires kept, had taken the two
+nets of a stepped-up tree buffer from M4 to M6 onto M2 and M3, which made ten leaves 18 ps later at SS.
 
 The table holds the figures of top route 7 (release 2.0 run). They come from the project's clock report on
 the extracted final database, without OCV derates, and from sign-off's clock checks. Figures marked

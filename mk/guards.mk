@@ -7,7 +7,7 @@
 
 GUARDS_OUT ?= $(BUILD)/guards
 GUARDS_THREADS ?= 4
-GUARDS_CASES := eco_mode eco_guides eco2_mode eco2_guides eco2_route
+GUARDS_CASES := eco_mode eco_guides eco2_mode eco2_guides eco2_route eco_clock_guides eco_clock_layers
 
 # $(1) case, $(2) expected FLW number, $(3) inputs as source=name, the source in $(TOP_SAVE) and the
 # name in the case's results folder, $(4) settings
@@ -51,6 +51,16 @@ guard-eco2_route:
 	$(call guard_case,eco2_route,0947,$(GUARDS_RESULTS)/5_5_eco2_placed.odb=5_5_eco2_placed.odb route.sdc=5_1_grt.sdc \
 	  $(GUARDS_RESULTS)/5_5_eco2.guide=5_5_eco2.guide $(GUARDS_RESULTS)/5_5_eco2_route_free_pins.txt=5_5_eco2_route_free_pins.txt,\
 	  $(TOP_ECO2_SETTINGS) TOP_ECO_FREE_PINS=$(abspath $(GUARDS_OUT))/eco2_route/results/asap7/ldq_top/base/5_5_eco2_route_free_pins.txt)
+
+# The first ECO's route from its placed database: the guides of its inner clock nets on the clock's
+# layers (eco_free_nets.tcl). The database must hold an inner clock net that the ECO changed, as
+# that of the release 2.1 run's first part did.
+GUARDS_ECO_ROUTE_FILES := $(GUARDS_RESULTS)/5_4_eco_placed.odb=5_4_eco_placed.odb route.sdc=5_1_grt.sdc \
+	$(GUARDS_RESULTS)/5_4_eco.guide=5_4_eco.guide
+guard-eco_clock_guides:
+	$(call guard_case,eco_clock_guides,0938,$(GUARDS_ECO_ROUTE_FILES),$(TOP_ECO_SETTINGS) TOP_ECO_FREE_PINS=)
+guard-eco_clock_layers:
+	$(call guard_case,eco_clock_layers,0940,$(GUARDS_ECO_ROUTE_FILES),$(TOP_ECO_SETTINGS) TOP_ECO_FREE_PINS=)
 
 # The IR check's guards in its spread model (a bank in another orientation, a bank pin shape off M5
 # or not upright), each on a scratch copy of the final database with the fault planted by
