@@ -137,7 +137,7 @@ namespace eval ldq_eco_clock_guides {
     set names [nets $block]
     if {![llength $names]} {
       file copy -force $guides $merged
-      utl::info FLW 949 "eco clock guides: no inner clock net to route again"
+      utl::info FLW 929 "eco clock guides: no inner clock net to route again"
       return 0
     }
     set signal_layers "[layer_name [$block getMinRoutingLayer]]-[layer_name [$block getMaxRoutingLayer]]"
