@@ -7,7 +7,7 @@
 
 GUARDS_OUT ?= $(BUILD)/guards
 GUARDS_THREADS ?= 4
-GUARDS_CASES := eco_mode eco_guides eco2_mode eco2_guides eco2_route eco_clock_guides eco_clock_layers
+GUARDS_CASES := eco_mode eco_guides eco2_mode eco2_guides eco2_route eco_clock_guides eco_clock_layers eco_clock_missing eco_clock_cut
 
 # $(1) case, $(2) expected FLW number, $(3) inputs as source=name, the source in $(TOP_SAVE) and the
 # name in the case's results folder, $(4) settings
@@ -61,6 +61,10 @@ guard-eco_clock_guides:
 	$(call guard_case,eco_clock_guides,0938,$(GUARDS_ECO_ROUTE_FILES),$(TOP_ECO_SETTINGS) TOP_ECO_FREE_PINS=)
 guard-eco_clock_layers:
 	$(call guard_case,eco_clock_layers,0940,$(GUARDS_ECO_ROUTE_FILES),$(TOP_ECO_SETTINGS) TOP_ECO_FREE_PINS=)
+guard-eco_clock_missing:
+	$(call guard_case,eco_clock_missing,0937,$(GUARDS_ECO_ROUTE_FILES),$(TOP_ECO_SETTINGS) TOP_ECO_FREE_PINS=)
+guard-eco_clock_cut:
+	$(call guard_case,eco_clock_cut,0939,$(GUARDS_ECO_ROUTE_FILES),$(TOP_ECO_SETTINGS) TOP_ECO_FREE_PINS=)
 
 # The IR check's guards in its spread model (a bank in another orientation, a bank pin shape off M5
 # or not upright), each on a scratch copy of the final database with the fault planted by
