@@ -23,10 +23,18 @@ Not released. Release 2.0 stays the signed-off release until a ``make signoff`` 
   setup repair resizes a cell on the routed database.
 - Flat timing fails under 3 ps of setup or hold slack (Specification, section Input transition at the
   bank).
+- The top's tree stage pads the free registers net by net instead of as one group, and each ECO's
+  detailed route takes the guides of the inner clock nets that it changed from a global route on the
+  clock's layers, M4 to M7 (Specification, section Top tree). Both were found as the causes of the port
+  skew below.
 
-The run that is to make release 2.1 started from an empty build folder and was stopped during the top's
-sign-off (runs/release_2_1). The bank signed off in it. The top failed sign-off's port skew at SS
-(72.0 ps against 62.5 ps), so release 2.0 stays the signed-off release.
+The run that is to make release 2.1 started from an empty build folder and runs in parts
+(runs/release_2_1). In its first part the bank signed off and the top failed sign-off's port skew at SS
+(72.0 ps against 62.5 ps). Its second part, from the top's tree stage after the two fixes above, ended in
+SIGNOFF PASS at both levels (top port skew 53.4 ps, setup +27.2 ps at SS, hold +8.0 ps at FF), with
+flat timing and ``make views-flat`` passing, but the project's clock report fails at the top: 11 tree
+pins over 60 ps at SS, all on the one net that the first ECO's clock step-up routed again at twice its
+length. Release 2.0 stays the signed-off release.
 
 Release 2.0
 -----------

@@ -329,3 +329,14 @@ cause of each change.
      - 0 (router)
      - 68,826 die
      - release_2_1
+   * - release 2.1 run, second part: from the top's tree stage after the port skew fixes
+     - 1d1ffd3
+     - SIGNOFF PASS at both levels; port skew 53.4 ps; own clock report fails, 11 tree pins over 60 ps
+       at SS on one net after the first ECO
+     - +27.2
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0 (router), 0 (drc)
+     - 68,826 die
+     - release_2_1

@@ -15,16 +15,16 @@ ldq_top,bench_check_latency_cycles,7
 ldq_top,bench_check_rate,3
 ldq_top,bench_insert_rate,3
 ldq_top,bench_same_set_interval_cycles,1
-ldq_top,cell_area_um2,3015.93
+ldq_top,cell_area_um2,3075.94
 ldq_top,core_area_um2,68826
 ldq_top,die_area_um2,68826
 ldq_top,excepted_endpoints,1540
 ldq_top,exceptions,12
-ldq_top,hold_slack_ns,0.006946
+ldq_top,hold_slack_ns,0.007979
 ldq_top,max_delays_ns,1.25
 ldq_top,period_ns,1.25
-ldq_top,power_mw,427.676
-ldq_top,setup_slack_ns,0.007054
+ldq_top,power_mw,428.294
+ldq_top,setup_slack_ns,0.027182
 ldq_top,synth_cells,17636
 ldq_top,timed_endpoints,10358
-ldq_top,wire_length_um,413636
+ldq_top,wire_length_um,418133

@@ -41,8 +41,20 @@ from an empty `build/` on these views, built both levels to GDS and was stopped 
 at the end of a working session (runs/release_2_1). The bank signed off (SIGNOFF PASS, 30 checks), the
 top's route and both ECOs routed to 0 violations, and no bank input is over 150 ps (worst 142.2 ps at SS
 on the route's extraction). The top's sign-off failed its clocks check on port skew at SS, 72.0 ps
-against 62.5 ps on 21 of 1,255 port registers (49.0 ps in release 2.0); slack, electrical, power, IR and
-the other checks that had run passed. The project's own checks have not run on it.
+against 62.5 ps on 21 of 1,255 port registers (49.0 ps in release 2.0). Two causes were found: the tree
+stage balanced the free registers as one group, which left 92 ps of spread inside their subtree (port
+registers from 24 ps before to 68 ps after the port registers' mean at SS on the route), and the first
+ECO's global route took the two nets of a stepped-up tree buffer off the clock layers onto M2 and M3,
+which made ten leaves 18 ps later. The tree stage now pads the free registers net by net (commit
+d0405a3), and each ECO's detailed route takes its changed inner clock nets' guides from a global route on
+the clock's layers (commits f4ed623, 1d1ffd3). The same command then went on in the same clone and build
+folder from the top's tree stage, and the top's sign-off passed: SIGNOFF PASS at `ldq_top` (30 checks),
+port skew 53.4 ps, setup +27.2 ps at SS and hold +8.0 ps at FF, flat timing and `make views-flat`
+passing (views at most 2.4 ps above flat timing in setup at SS and 1.3 ps in hold at FF). One own check
+failed, so release 2.1 is still not made: `make top-clock-report` reads 11 tree pins over 60 ps at SS
+(worst 113.7 ps) and 8 at TT, all on the one net whose driver the first ECO stepped up and then routed
+again over twice its length (232 um against 114 um). On the route that net had 9 pins over 60 ps at SS
+(worst 65.8 ps) and none at TT. The step is to move before the detailed route.
 
 Since release 1.0, the flow builds the top's clock tree anew, gives the top a grid sized for the banks' current,
 and repairs the routed top by two scripted ECO stages (top route 7, runs/top_ir_1 and runs/top_eco_5; the
@@ -108,12 +120,17 @@ coverage check at both levels.
 
 ## Open items and known weaknesses
 
-- No sign-off item is open at either level of release 2.0, so `signoff/pending` is not kept. The run that
-  is to make release 2.1 fails port skew at the top (72.0 ps against 62.5 ps at SS, 21 port registers
-  late on the `clk` tree, worst `u_merge.rej_out_age[8]`), whose cause has not been examined
-  (runs/release_2_1). `make signoff` from an empty
-  `build/` took 5 h 18 min 37 s on this machine, with other work beside it for its first hour and a half
-  (runs/release_2_0); the top's detailed route and two ECO stages are 3 h 04 min of it.
+- No sign-off item is open at either level of release 2.0, so `signoff/pending` is not kept. The first
+  part of the run that is to make release 2.1 failed port skew at the top (72.0 ps against 62.5 ps at SS,
+  21 port registers late on the `clk` tree, worst `u_merge.rej_out_age[8]`); its causes and fixes are in
+  runs/release_2_1. Its second part, after the fixes, ended in SIGNOFF PASS at both levels, but the
+  project's clock report fails at the top: 11 tree pins over 60 ps at SS (worst 113.7 ps at
+  `clkpad_pad1_1179986/A`), 8 at TT and 8 at FF, all on `clknet_2_3__leaf_clk_spine_regs`, which the
+  first ECO's clock step-up left at 232 um where the route had it at 114 um. The ECO judges clock pins
+  on the route's extraction and cannot see what its own route of a clock net does. `make signoff` from an empty `build/` took 5 h 18 min 37 s on this machine for
+  release 2.0, with other work beside it for its first hour and a half (runs/release_2_0); the top's
+  detailed route and two ECO stages are 3 h 04 min of it. Release 2.1's run takes about 6 h 45 min, more
+  than a working session leaves, so it is made in parts through its stamps.
 - The tree stage's estimate takes the clock wires on M5, and the routed ones run largely on M2 to M4 with
   a via stack at each pin. One branch net of ten leaf buffers read 57.7 ps there and 99.2 ps at SS after
   extraction, and only the ECO brought it under the limit. Route 5 and the repair of the built tree that
@@ -181,7 +198,11 @@ coverage check at both levels.
   top; not part of CI). After the ECO stages moved their repair into an incremental global route, the
   cases of FLW-0991, 0992, 0993 and 0946 were run again on top route 8's databases and pass
   (runs/release_2_1); FLW-0947's case was not. FLW-0949 and FLW-0950 went with the second ECO's setup
-  targets. The IR check's planted fault at four times the bank power fails (3.02% and 2.97%).
+  targets. The four guards of the ECO routes' clock guides, FLW-0937 (the ECO's guides lack a changed
+  clock net), FLW-0938 (no guides from the clock layers' route), FLW-0939 (a guide file cut short) and
+  FLW-0940 (signal layers not set back), fail on their planted faults on the first ECO's placed database
+  of the release 2.1 run's first part (`make guard-eco_clock_missing guard-eco_clock_guides
+  guard-eco_clock_cut guard-eco_clock_layers`, runs/release_2_1). The IR check's planted fault at four times the bank power fails (3.02% and 2.97%).
 - The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing
   at the top may lose inside a bank. Flat timing after the second ECO shows no hold miss inside a bank
   (+6.1 ps at worst at FF in routes 6 and 7).
