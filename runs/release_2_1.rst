@@ -401,7 +401,44 @@ The project's own checks that ran:
 - ``signoff-scan``: shift simulation passes at the bank (4 chains, 2,146 flops) and at the top (40
   chains through the banks); ``signoff-scan-planted``: the bank's planted inverter fails exactly chain
   0, as it must, and the top's fails exactly chain 32.
-- The hand-off views and ``make stage-checksums`` were running when this record was written (16:23).
+- The hand-off views were written (``manifest: 22 files listed in build/handoff/MANIFEST``), and
+  ``make signoff`` ended at 16:27:57 with status 1, from the top's clock report alone.
+
+Stage checksums of the second part (``make stage-checksums``: md5 of each saved file, and of the
+database's DEF where there is one)::
+
+   level  file                         md5                              def_md5
+   bank   synth.v                      126e05e1836411954423b732e8653fe7 -
+   bank   synth.odb                    3fbaaf4dc156a5e349531fc783ff8d6c 7eae0cd67940f6a8b38cce02f5cf9656
+   bank   floorplan.odb                c7f9c03bd8997273ec39abbefcbbd206 e727065c5f965163a068993c407db9ed
+   bank   global_place.odb             1bffc9a031835df56a5809596210f1d8 953d9cada6f26250861d6ee7aa48df36
+   bank   place.odb                    1d273183b1273a9e29f1977d12e46b71 644837fd7bcc9768f75328b7312e0e42
+   bank   cts.odb                      6e68439796b223cfe6e493a073f8fdf0 110bf16936f3cfd281bb13cad4afa4f1
+   bank   global_route.odb             57b16eb3777979014b92fb786351ad96 b0f9669def7e1828ff5e520974dbd526
+   bank   route.odb                    6a30cc208f2a727aacf3ab8edf4ce11a 36b13eb465538deeb474becebd533b0e
+   bank   final.odb                    b7998b55d0e84be45bf72974c077b5cc f3109c9f0597734e967c81ffc366616c
+   bank   final.v                      e2988b2bd81ea1c8f732ad8d94840fe1 -
+   bank   final.spef                   2bf97bac92a6d19c0448ebca71d6cdfb -
+   bank   final.gds                    157da9ceb8885aa7d8ea6762ce9020d5 -
+   bank   views/ldq_bank.lef           5099da46ca460a57058bcdc4bd852b5e -
+   bank   views/ldq_bank_slow.lib      35d8b87569ef0d3a976975bb7f2f97cc -
+   bank   views/ldq_bank_typical.lib   b3ea409e7af0ac4072c8adbac0ad51c3 -
+   bank   views/ldq_bank_fast.lib      48117a037e9b1f0e1899014f21b5a8c8 -
+   top    synth.v                      b4c2e3425f5e2730ccc703d67c0eee77 -
+   top    synth.odb                    944561c3cdfbc130b9c69afa17337005 7affc15629535479e1909ee809ebbd12
+   top    floorplan.odb                0295fedd7ca9d0bd8bf0c54b25e1fcd5 00fc1c542af0c39f69b2ee818237fe36
+   top    global_place.odb             0bb900bb98f13801d3ca530d72066efa 645fda8f091bb95204a2321342730a77
+   top    place.odb                    fab28753cce3d27b9619596c7f67dec3 ac731b53f5dc1eb0d2ce26f34ee9f7aa
+   top    cts.odb                      5f9140c6d53b6f4aac73af636f123a9c 7133a893dbcafe5b05b92db0785cd707
+   top    global_route.odb             24cc865bd68c46d3c8eabb6b51eee773 e841088d56cf39ab7156a27d941b505a
+   top    route.odb                    8edbcc4fa244046f0a3c50db12cf20cd ca878de15a9e2b15f913dfe8cee4536c
+   top    eco.odb                      6bdae73e60bb18b9f251a5483772c428 7563c6a5e0765f8301b0b0e1e7080382
+   top    eco2.odb                     73068504c512b834b212f5d0d87800f2 0a4c15dc972e377c8948c3e92d297f43
+   top    final.odb                    9b9147b3020735826986e8f1692d31f0 72d3aefb5d22df2f243cdde61481f064
+   top    final.v                      cf15057bbb3fd1dffe4180179831bd1b -
+   top    final.spef                   3c515718de3f1714d6e3d5f9fe8a4142 -
+   top    final.gds                    ad7af1c550dfd9b5bab729a09061d406 -
+
 
 The same clock report on this part's route database with the route's extraction read 9 pins over 60 ps
 at SS, worst 65.8 ps at ``clkpad_pad1_1179986/A``, all on that net, and none at TT or FF; on the first

@@ -54,7 +54,7 @@ passing (views at most 2.4 ps above flat timing in setup at SS and 1.3 ps in hol
 failed, so release 2.1 is still not made: `make top-clock-report` reads 11 tree pins over 60 ps at SS
 (worst 113.7 ps) and 8 at TT, all on the one net whose driver the first ECO stepped up and then routed
 again over twice its length (232 um against 114 um). On the route that net had 9 pins over 60 ps at SS
-(worst 65.8 ps) and none at TT. The step is to move before the detailed route.
+(worst 65.8 ps) and none at TT. Moving that step before the detailed route is the next change.
 
 Since release 1.0, the flow builds the top's clock tree anew, gives the top a grid sized for the banks' current,
 and repairs the routed top by two scripted ECO stages (top route 7, runs/top_ir_1 and runs/top_eco_5; the
