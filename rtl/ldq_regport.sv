@@ -111,10 +111,13 @@ module ldq_regport (
     end
   end
 
+  // Read data loads only on an access and has no reset: an access acknowledged
+  // just before a core reset may still raise rp_ack during that reset, and
+  // rp_rdata takes this register on that edge. An access needs the acknowledge
+  // low and the core out of reset, so the register is still from the access until
+  // its handshake ends.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      read_data <= 32'd0;
-    end else if (access) begin
+    if (access) begin
       read_data <= read_value;
     end
   end

@@ -114,7 +114,7 @@ reason = "held from the request's rise until the handshake ends, and read only o
 [[crossing]]
 scheme = "qualified"
 from = ["u_regport.read_data"]
-reason = "held from the access until the handshake ends, and sampled into rp_rdata only while rp_ack is low"
+reason = "loaded only by an access, which needs the acknowledge low and the core out of reset, so held from the access until its handshake ends, a core reset included; sampled into rp_rdata only while rp_ack is low"
 
 # Planted fault of the project's own four-state reset simulation
 [[fault]]
