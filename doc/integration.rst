@@ -62,9 +62,10 @@ Resets
      - south edge, active low. Clears only the ``rp_clk`` half of the register port.
 
 Both resets are synchronous. The pin is sampled straight by a register on its clock, with no synchroniser
-inside, so each reset must be driven from a register on that clock. Either may be asserted alone or
-together with the other. Specification, section Resets, derives the minimum lengths and gives what each
-reset alone does, and Interface, section Resets at the ports, gives what the core sees at the pins.
+inside, so each reset must be driven from a register on that clock. Both are applied at power-up, and
+after that either may be asserted alone or together with the other. Specification, section Resets,
+derives the minimum lengths and gives what each reset alone does, and Interface, section Resets at the
+ports, gives what the core sees at the pins.
 
 
 Modes and scan
@@ -195,6 +196,7 @@ short:
 6. The core retires past a store only after that store's ``done`` pulse.
 7. While ``vio_valid`` is high, the core eventually raises ``vio_ready`` or flushes, without waiting for
    any ready or ``done``.
+8. A load that executed before a snoop to its line retires only after that snoop's ``done`` pulse.
 
 The register port adds a four-phase handshake, in which the host holds its request until ``rp_ack`` rises
 and waits for ``rp_ack`` to fall before the next one (Register map, section Handshake).

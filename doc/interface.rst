@@ -336,8 +336,9 @@ cycle of the first request's handshake at the pins.
    * - two inserts to one bank in one cycle
      - Granted in acceptance order, ties to the lower port number. The later one waits one cycle.
    * - two checks to one bank in one cycle
-     - Granted round-robin among ``st0``, ``st1`` and ``snp``. The other waits. Results and done pulses keep
-       the order of each port.
+     - Granted round-robin among ``st0``, ``st1`` and ``snp``. After reset ``st0`` comes first, and after
+       each grant the port after the granted one. The other waits. Results and done pulses keep the order of
+       each port.
    * - insert and flush in one cycle
      - An insert at or younger than f is removed, never stored and never rejected. An older insert is
        unaffected and finds the ways that the flush clears already free.
@@ -366,8 +367,8 @@ cycle of the first request's handshake at the pins.
        checks whose violation waits in M are held, so their ports' credits and then their ready fall.
    * - ``vio_ready`` stall and flush
      - A pending violation naming a load at or younger than f is withdrawn and is gone from cycle t + 1. A
-       violation waiting in M that the flush did not remove may take its place in cycle t + 1 or later. A
-       handshake in cycle t itself completes. A violation naming an older load stays.
+       violation waiting in M that the flush did not remove takes its place in cycle t + 2. A handshake in
+       cycle t itself completes. A violation naming an older load stays.
    * - reject and flush
      - A reject naming a load at or younger than f does not appear from cycle t + 1. A reject already on the
        pins in cycle t has been given. An eviction naming a load at or younger than f is removed like any
@@ -383,16 +384,19 @@ cycle of the first request's handshake at the pins.
      - Both act. Their order does not matter, since one clears at or older than r and the other at or
        younger than f.
    * - register access and core reset
-     - Served after ``rst_n`` ends if ``rp_req`` is still high. ``rp_ack`` falls by the third ``rp_clk``
-       edge. A write whose ``rp_ack`` the host has not yet seen is lost with the cleared register file, or
-       written again after the reset if the host holds ``rp_req``.
+     - An access not yet served is served after ``rst_n`` ends if ``rp_req`` is still high. An access that
+       the ``clk`` side served before ``rst_n`` is first sampled low may still be acknowledged at the first
+       or second ``rp_clk`` edge of the reset, with that access's data. ``rp_ack`` is low by the third
+       ``rp_clk`` edge. A write whose ``rp_ack`` the host has not yet seen is lost with the cleared register
+       file, or written again after the reset if the host holds ``rp_req``.
    * - register access and ``rp_rst_n``
      - No access completes during the reset. A write already passed to the ``clk`` side may or may not take
        effect. A request still held after the reset is served then.
    * - register write and counter events in one cycle
-     - The write wins over the events that reach the counter in its cycle, and those are lost. Events reach a
-       counter one ``clk`` cycle after they happen at the pins (two for MERGES, EVICTIONS and FLUSHES), so
-       the lost events are those of that earlier cycle. Later events count from the written value.
+     - The write wins over the events that reach the counter in its cycle, and those are lost. An event
+       reaches a counter one ``clk`` cycle after the cycle in which it is taken (two for MERGES, EVICTIONS
+       and FLUSHES), so the lost events are those of that earlier cycle. Later events count from the written
+       value. Register map, section Counters, gives where each event is taken.
    * - register read and counter events
      - The read returns the count at one ``clk`` cycle between the rise of ``rp_req`` and the rise of
        ``rp_ack``. Which cycle is not visible at the pins.
@@ -430,6 +434,7 @@ The ordering rules hold only if the core keeps these.
 6. The core retires past a store only after the store's done pulse.
 7. While ``vio_valid`` is high the core eventually raises ``vio_ready`` or flushes, without waiting for a
    ready or done. Otherwise the check ports stop once their credits are used.
+8. A load that executed before a snoop to its line retires only after that snoop's ``done`` pulse.
 
 
 Bank ports
@@ -597,5 +602,5 @@ The bank has fixed latencies. Counted from the cycle p in which a request is at 
 - a check gives ``res_valid`` in cycle p + 4 and sees every stored insert that was at the ports in cycle p
   or earlier, and none later,
 - a retire or flush clears entries at the end of cycle p + 1, including an insert that was at the ports
-  in cycle p, and gates the outputs in cycle p + 1,
+  in cycle p, and a flush also gates ``res_hit``, ``rej_valid`` and ``evict_valid`` in cycle p + 1,
 - ``rst_n`` sampled low at the end of cycle p clears the bank's state at the end of cycle p + 1.

@@ -18,15 +18,16 @@ Inside, ``rp_req`` is registered on ``rp_clk``, and ``rp_we``, ``rp_addr`` and `
 the edge that first samples ``rp_req`` high and held until the next request. The registered request
 crosses into ``clk`` through an ``ldq_sync`` synchroniser. The ``clk`` side performs the access in the
 first cycle in which it sees the request, exactly once for each rising request, and raises an acknowledge
-level. That level crosses back through a second synchroniser, whose last stage is ``rp_ack``. The read data
-is sampled into ``rp_rdata`` on ``rp_clk`` while ``rp_ack`` is low and held while it is high. An access
-takes a few ``rp_clk`` cycles, and the host must wait for ``rp_ack`` rather than count cycles.
+level. That level crosses back through a second synchroniser, whose last stage is ``rp_ack``. The ``clk``
+side keeps the read data in a register that loads only on an access and has no reset. That register is
+sampled into ``rp_rdata`` on ``rp_clk`` while ``rp_ack`` is low and held while ``rp_ack`` is high. An
+access takes a few ``rp_clk`` cycles, and the host must wait for ``rp_ack`` rather than count cycles.
 
 Every access returns data. A read returns the register's value. A write returns the value that the
 register held before the write. An unmapped index reads 0, ignores writes and is still acknowledged.
 
 The ``clk`` side drops its acknowledge level on the first edge that samples ``rst_n`` low, so ``rp_ack``
-falls within three ``rp_clk`` edges. ``rp_rst_n`` clears the request registers, both synchroniser stages of
+is low by the third ``rp_clk`` edge. ``rp_rst_n`` clears the request registers, both synchroniser stages of
 the acknowledge and ``rp_rdata``. What each reset does to an access in progress is given in Interface,
 section Where requests meet.
 
@@ -89,7 +90,7 @@ Access is RO (read only, writes ignored) or RW (read and write). Indices not lis
      - MERGES
      - RW
      - 0x0000_0000
-     - violations discarded in the merge because an older one was kept
+     - violations discarded in the merge because an older one, or one naming the same load, was kept
    * - 0x17
      - EVICTIONS
      - RW
@@ -167,7 +168,7 @@ interrupt, and a read does not clear the counter. A counter is cleared by writin
      - each violation handshake at the pins
    * - MERGES
      - 0 to 6
-     - each violation that the merge discards for an older one. Up to two evictions of one cycle are
+     - each violation that the merge discards for one that it keeps. Up to two evictions of one cycle are
        discarded in front of the eviction register, and up to four of the merge register, the eviction register and
        the three check ports' results are discarded in M.
    * - EVICTIONS
@@ -179,7 +180,8 @@ interrupt, and a read does not clear the counter. A counter is cleared by writin
      - 0 or 1
      - each accepted flush
 
-Results that a flush removes are not counted as merges.
+A merge is an event of the cycle in which the discarded result meets the kept one in front of M or of the
+eviction register. Results that a flush removes are not counted as merges.
 
 Events reach a counter through a register, so a counter includes an event from the second ``clk`` cycle
 after it, and MERGES, EVICTIONS and FLUSHES from the third. A write replaces the count. The events that reach

@@ -227,10 +227,12 @@ completes at the pins.
 3. From cycle t + 1, where t is the cycle of a flush, no violation or reject naming a load removed by that
    flush appears at the pins.
 4. A handshake in a cycle with ``rst_n`` low is discarded. Readies, ``vio_valid``, rejects and done pulses
-   are low from the cycle after ``rst_n`` is first sampled low until the bank's internal reset stage is
-   released, and readies rise no later than six cycles after the first cycle in which ``rst_n`` is
-   sampled high. ``rp_ack`` is low by the third rising edge of ``rp_clk`` after either reset is first
-   sampled low, and no register access completes while either domain is in reset.
+   are low from the cycle after ``rst_n`` is first sampled low through cycle tr + 2, where tr is the first
+   cycle in which ``rst_n`` is sampled high, and readies rise no later than cycle tr + 6. ``rp_ack`` is
+   low by the third rising edge of ``rp_clk`` after either reset is first sampled low. An access that the
+   ``clk`` side served before ``rst_n`` is first sampled low may still be acknowledged at the first or
+   second ``rp_clk`` edge of the reset, with that access's data. No other register access completes
+   while either domain is in reset.
 
 The top keeps rule 1 with a release rule for checks. A check may leave for bank b only when both hold:
 
@@ -264,7 +266,8 @@ Cycle 0 is the cycle of the handshake at the pins. The table shows the uncontend
    * - 0
      - pins, drop test against the last retire age, skid buffer
      - pins, check queue
-     - pins, top register. The flush from the pins filters M, O and the reject output registers
+     - pins, top register. The flush from the pins filters M, the eviction register, O and the reject
+       output registers
    * - 1
      - arbiter copy beside the bank, spine, bank input register
      - same as insert
@@ -310,8 +313,8 @@ Arbitration
 Each bank takes one insert and one check a cycle. Inserts to one bank are granted in acceptance order,
 with ties going to the lower port number. Checks to one bank are granted round-robin among ``st0``,
 ``st1`` and ``snp``, subject to the release rule. A loser waits in its skid buffer or check queue, and
-ports take only their head entry. Each ``ready`` comes from a register and is set from the occupancy of
-its buffer.
+ports take only their head entry. Each ``ready`` comes from a register and is high exactly when its buffer
+(two entries an insert port, four a check port) is not full, outside reset.
 
 Grants are computed by identical copies of each bank's arbiters at the west end, at the east end and beside
 the bank. All copies are fed from registered head summaries (valid, bank, order stamp) broadcast along the
@@ -355,7 +358,9 @@ The pulse comes in the cycle in which the check's result is visible at O. A chec
 and a killed one, is resolved when its result reaches the merge stage in cycle 5, so it pulses in cycle 7
 together with any ``vio_valid`` of that cycle. A check whose violation goes into O pulses in the same cycle
 as that violation appears. A check whose violation waits in M while O is held, whether kept or discarded
-there, pulses only once M's content has moved into O or a flush has removed it.
+there, pulses only once M's content has moved into O or a flush has removed it. A check whose violation a
+flush removes, in M or at the merge stage, pulses like one discarded in M, once M has moved into O or is
+empty. After a flush in cycle t that leaves M empty, its pulses come from cycle t + 2.
 
 Resolved checks are counted per port as owed pulses and released one a cycle, each behind any earlier
 owed pulse of the same port. For example, with ``vio_ready`` low, O holds load 300. A ``st0`` check hits
@@ -379,8 +384,8 @@ leaves a stage before the flush reaches it is caught at the next one.
      - Acts on
    * - 0
      - ``flush_valid``, ``flush_age`` pins
-     - M, O and the top reject output registers as they are loaded at the end of the cycle. A pending
-       ``vio_valid`` naming a removed load falls.
+     - M, the eviction register, O and the top reject output registers as they are loaded at the end of
+       the cycle. A pending ``vio_valid`` naming a removed load falls.
    * - 1
      - top register
      - skid entries (removed), queued checks and checks leaving the queue (killed), the merge stage and
@@ -410,8 +415,8 @@ report is younger than the store and is removed by the same flush.
      - skid entries at or older than r (removed)
    * - 2
      - bank register
-     - the valid flops (cleared at the end of the cycle), the insert in stage 2 (not written, not
-       counted as a drop), the way pick (ways being cleared count as free)
+     - the valid flops (cleared at the end of the cycle), the insert in stage 2 (not written, no reject,
+       not counted as a drop), the way pick (ways being cleared count as free)
 
 An insert accepted in the same cycle as a flush or retire therefore meets it in the bank's stage 2 if it
 has left its skid buffer, or in cycle 1 if it has not. A check whose compare falls in the same cycle as a
@@ -428,9 +433,9 @@ bank registers it once more inside. The
 ready registers, the valid bits of O, of the reject output registers and of the done registers, and the
 register port's acknowledge level are cleared straight from the pin at the first edge that samples
 ``rst_n`` low. They are held low until the bank's internal reset stage is released. Core reset clears the
-register file (mode bits and counters) and the ``clk`` half of the register port, and the valid state of
-all skid buffers, queues, pipeline stages and entries. No port accepts a transfer while the logic behind it
-is in reset.
+register file (mode bits and counters), the ``clk`` half of the register port except its read data
+register, and the valid state of all skid buffers, queues, pipeline stages and entries. No port accepts
+a transfer while the logic behind it is in reset.
 
 A handshake can still complete in the one cycle in which ``rst_n`` is low but not yet sampled, because the
 readies are registered. Such an insert or check is taken into its skid buffer or queue and is discarded by
@@ -441,6 +446,10 @@ raw ``rst_n`` pin, which keeps the pin's 680 ps input delay out of every request
 ``rp_rst_n`` clears only the ``rp_clk`` half of the register port. The load queue itself, the mode bits
 and the counters are unaffected. ``rst_n`` alone leaves the ``rp_clk`` half running, and a request that
 it holds is served once the core reset ends.
+
+At power-up both resets are applied, in either order or together. Without ``rp_rst_n`` and with ``rp_clk``
+stopped, the request register would keep its power-up value, and the ``clk`` side could serve it as an
+access.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
