@@ -7,7 +7,7 @@ TB_ICG       := $(TB_DIR)/ICGx1_ASAP7_75t_R.sv
 TB_PERIOD    := +period_ns=1.25
 TB_VERILATOR := verilator --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style
 
-TB_TOP_RUNS  := workload same_set evict conflict flush stall reset_traffic reset_regport regport review2 modes random
+TB_TOP_RUNS  := workload same_set evict conflict flush stall reset_traffic reset_regport regport_reset_ack regport review2 modes random
 TB_BANK_RUNS := basic same_set evict bypass flush retire kill random conflict reset
 
 .PHONY: tb tb-top tb-bank
@@ -41,7 +41,7 @@ define tb_runs
 	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
 	  last=$$(grep -v '^- ' $(dir $(1))$$run.log | grep -v '^$$' | tail -1); \
 	  if [ "$$last" = "BENCH PASS" ]; then verdict=PASS; else verdict=FAIL; failed=1; fi; \
-	  printf '%-16s %-5s %6.2f s  %s\n' $$run $$verdict $$seconds "$$(grep '^FIGURE' $(dir $(1))$$run.log | tr '\n' ' ')"; \
+	  printf '%-18s %-5s %6.2f s  %s\n' $$run $$verdict $$seconds "$$(grep '^FIGURE' $(dir $(1))$$run.log | tr '\n' ' ')"; \
 	done; \
 	exit $$failed
 endef

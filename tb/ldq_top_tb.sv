@@ -2689,6 +2689,131 @@ module ldq_top_tb;
     end
   endtask
 
+  // Access held across a core reset
+  // An acknowledge that rises before rst_n is released comes from the access served before the reset,
+  // so a MODE write returns the value written ahead of it. One that rises after the release comes from
+  // the access served again then, when the reset has cleared MODE, so it returns 0 and the write sticks.
+  bit          hold_released;
+  bit          hold_watching;
+  int          hold_acks;
+  bit          hold_ack_after;
+
+  task automatic run_regport_reset_ack();
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int start = 0; start <= 24; start++) begin
+        logic [31:0] old_mode;
+        logic [31:0] new_mode;
+        string       what;
+
+        what     = kind == 0 ? "ID read" : "MODE write";
+        old_mode = 32'(start % 3 + 1);
+        new_mode = old_mode % 3 + 1;
+        if (kind == 1) begin
+          rp_write(R_MODE, old_mode);
+          rp_expect(R_MODE, old_mode, $sformatf("MODE ahead of the write with reset start %0d", start));
+        end
+
+        hold_released  = 1'b0;
+        hold_watching  = 1'b1;
+        hold_acks      = 0;
+        hold_ack_after = 1'b0;
+        fork
+          begin
+            @(negedge rp_clk);
+            rp_we    = kind == 1;
+            rp_addr  = kind == 1 ? R_MODE : R_ID;
+            rp_wdata = kind == 1 ? new_mode : '0;
+            rp_req   = 1'b1;
+            fork
+              // core reset, start cycles after the request rises
+              begin
+                repeat (start) @(posedge clk);
+                rst_n = 1'b0;
+                cycles(32);
+                rst_n = 1'b1;
+                hold_released = 1'b1;
+              end
+
+              // host
+              begin
+                int n;
+                n = 0;
+                do begin
+                  @(negedge rp_clk);
+                  n++;
+                end while (!rp_ack && n < 400);
+                if (!rp_ack) error($sformatf("%s with reset start %0d was never acknowledged", what, start));
+                rp_req = 1'b0;
+                n = 0;
+                do begin
+                  @(negedge rp_clk);
+                  n++;
+                end while (rp_ack && n < 400);
+                if (rp_ack) error($sformatf("%s with reset start %0d: rp_ack did not fall after the request was lowered", what, start));
+              end
+
+              // rp_ack low from the third rp_clk edge after rst_n is first sampled low
+              begin
+                wait (!rst_n);
+                @(posedge clk);
+                repeat (3) @(posedge rp_clk);
+                @(negedge rp_clk);
+                do begin
+                  if (rp_ack) error($sformatf("%s with reset start %0d: rp_ack high at or after the third rp_clk edge of the core reset", what, start));
+                  @(negedge rp_clk);
+                end while (!rst_n);
+              end
+            join
+            cycles(16);
+            repeat (3) @(negedge rp_clk);
+            hold_watching = 1'b0;
+          end
+
+          // every rising rp_ack and the data sampled with it
+          begin
+            bit previous;
+            previous = rp_ack;
+            while (hold_watching) begin
+              @(negedge rp_clk);
+              if (rp_ack && !previous) begin
+                logic [31:0] expected;
+                string       where;
+                string       source;
+                hold_acks++;
+                if (hold_acks == 1) hold_ack_after = hold_released;
+                if (hold_released) where = "after the reset";
+                else if (rst_n) where = "before the reset";
+                else where = "during the reset";
+                if (kind == 0) begin
+                  expected = ID_VALUE;
+                  source   = "the ID";
+                end else if (hold_released) begin
+                  expected = 32'h0;
+                  source   = "MODE cleared by the reset";
+                end else begin
+                  expected = old_mode;
+                  source   = "MODE ahead of the write";
+                end
+                $display("- %s, reset start %2d: rp_ack %0d rose %s, rp_rdata 0x%08h", what, start, hold_acks, where, rp_rdata);
+                if (rp_rdata !== expected)
+                  error($sformatf("%s with reset start %0d: rp_ack rose %s with rp_rdata 0x%08h, expected 0x%08h (%s)",
+                                  what, start, where, rp_rdata, expected, source));
+              end
+              previous = rp_ack;
+            end
+          end
+        join
+
+        if (hold_acks > 1) error($sformatf("%s with reset start %0d: %0d acknowledges for one request", what, start, hold_acks));
+        if (kind == 1 && hold_acks > 0) begin
+          if (hold_ack_after) rp_expect(R_MODE, new_mode, $sformatf("MODE written again after reset start %0d", start));
+          else rp_expect(R_MODE, 32'h0, $sformatf("MODE write served before reset start %0d", start));
+        end
+      end
+    end
+    rp_write(R_MODE, 32'h0);
+  endtask
+
   // Every register and counter through the register port
   task automatic run_regport();
     logic [7:0] counters[9] = '{R_INSERTS, R_REJECTS, R_DROPS, R_STORE_CHECKS, R_SNOOPS, R_VIOLATIONS, R_MERGES, R_EVICTIONS, R_FLUSHES};
@@ -2991,6 +3116,7 @@ module ldq_top_tb;
       "stall":         run_stall();
       "reset_traffic": run_reset_traffic();
       "reset_regport": run_reset_regport();
+      "regport_reset_ack": run_regport_reset_ack();
       "regport":       run_regport();
       "modes":         run_modes();
       "review2":       run_review2();
