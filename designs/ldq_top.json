@@ -64,7 +64,6 @@
       "+test=stall",
       "+test=reset_traffic",
       "+test=reset_regport",
-      "+test=regport_reset_ack",
       "+test=regport",
       "+test=review2",
       "+test=modes",

@@ -7,7 +7,7 @@ TB_ICG       := $(TB_DIR)/ICGx1_ASAP7_75t_R.sv
 TB_PERIOD    := +period_ns=1.25
 TB_VERILATOR := verilator --binary --timing -j $(TB_THREADS) -Wno-fatal -Wno-lint -Wno-style
 
-TB_TOP_RUNS  := workload same_set evict conflict flush stall reset_traffic reset_regport regport_reset_ack regport review2 modes random
+TB_TOP_RUNS  := workload same_set evict conflict flush stall reset_traffic reset_regport regport review2 modes random
 TB_BANK_RUNS := basic same_set evict bypass flush retire kill random conflict reset
 
 .PHONY: tb tb-top tb-bank

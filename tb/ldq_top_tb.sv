@@ -2600,7 +2600,8 @@ module ldq_top_tb;
     end
   endtask
 
-  // A register write with a reset asserted in each rp_clk cycle of its handshake
+  // A register write with a reset asserted in each rp_clk cycle of its handshake, then accesses held
+  // across a core reset
   task automatic run_reset_regport();
     for (int kind = 0; kind < 3; kind++) begin
       for (int k = 0; k < 10; k++) begin
@@ -2687,6 +2688,8 @@ module ldq_top_tb;
       cycles(10);
       first_access_after_reset(kind + 3);
     end
+
+    run_regport_reset_ack();
   endtask
 
   // Access held across a core reset
@@ -3116,7 +3119,6 @@ module ldq_top_tb;
       "stall":         run_stall();
       "reset_traffic": run_reset_traffic();
       "reset_regport": run_reset_regport();
-      "regport_reset_ack": run_regport_reset_ack();
       "regport":       run_regport();
       "modes":         run_modes();
       "review2":       run_review2();
