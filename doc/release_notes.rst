@@ -23,6 +23,11 @@ Not released. Release 2.0 stays the signed-off release until a ``make signoff`` 
   setup repair resizes a cell on the routed database.
 - Flat timing fails under 3 ps of setup or hold slack (Specification, section Input transition at the
   bank).
+- The register port's ``clk``-side read data register loads only on an access and has no reset. In
+  release 2.0 a core reset cleared it while the acknowledge of an access served just before the reset
+  was still crossing to ``rp_clk``, so that access was acknowledged during the reset with 0 (an ID read
+  returned 0, a MODE write 0 instead of MODE's old value). The top bench's run ``reset_regport`` now also
+  sweeps the reset's start across such an access, and it fails on release 2.0's RTL.
 - The top's tree stage pads the free registers net by net instead of as one group, and each ECO's
   detailed route takes the guides of the inner clock nets that it changed from a global route on the
   clock's layers, M4 to M7 (Specification, section Top tree). Both were found as the causes of the port
@@ -113,6 +118,9 @@ the cause and the fix of each.
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
+- The register port returns 0 for an access that the ``clk`` side served just before ``rst_n`` is first
+  sampled low and acknowledged during the core reset (an ID read, or the old value of a MODE write).
+  Mended after this release.
 - Setup at SS has 7.1 ps to spare and hold at FF 6.9 ps (flat timing 6.1 ps).
 - The bank's views are written at an ideal input slew, so the second ECO takes its setup targets at the
   bank inputs from flat timing; views written with the top's input slews would remove the gap at its cause.

@@ -21,6 +21,17 @@ and it signed off with +21.4 ps of setup at SS, +7.2 ps of hold at FF and +4.7 p
 its top failed on hold at FF, slew, the clock tree's slew and port skew, and IR drop (runs/release_1_0,
 Release notes).
 
+**Release 2.0's register port can return cleared data.** An access that the `clk` side served just
+before `rst_n` is first sampled low may still raise `rp_ack` at the first or second `rp_clk` edge of the
+core reset (Specification, Ordering rules, rule 4), and in release 2.0 the core reset had already cleared
+the register that `rp_rdata` takes on that edge. An ID read then returned 0 and a MODE write returned 0
+instead of MODE's old value. The `clk` side's read data register now loads only on an access and has no
+reset (commit 7dceecd). The top bench's run `reset_regport` now also sweeps the reset's start from 0
+to 24 `clk` cycles after the rise of `rp_req`. On release 2.0's RTL it fails at starts 13 to 19 for both
+the read and the write, and on the present RTL it passes. The bank's RTL is unchanged, so the top's layout is
+being built again from its synthesis in a `make signoff` from an empty `build/`
+(runs/release_2_1_run2). Until that run signs off, no layout of the present RTL is signed off.
+
 **Since release 2.0 the bank's views time each input on the edge that the top gives it** (commit cddea39,
 runs/top_route_8). Release 2.0's views took every input's setup and hold check at an ideal edge, so a slow
 edge at a bank input cost setup that only flat timing saw, and the second ECO patched that pin by pin.
@@ -77,9 +88,10 @@ against its 1.5% share. The project's own checks pass on both final databases: f
 chains, four-state reset simulation, floorplan, SLVT share, macros and IR at the worst point of the
 banks' straps (0.75% and 0.74%).
 
-**RTL freeze: commit 8cecca1.** Both levels' RTL has not changed since then. From here an RTL change
-needs a reason from a report, a review finding or a failing test, and `make ci` runs sign-off's
-coverage check at both levels.
+**RTL freeze: commit 8cecca1.** The bank's RTL has not changed since then. The top's has changed once,
+for the register port's read data above (commit 7dceecd, on a failing test). An RTL change needs a
+reason from a report, a review finding or a failing test, and `make ci` runs sign-off's coverage check
+at both levels.
 
 ## Targets and results
 
@@ -120,6 +132,14 @@ coverage check at both levels.
 
 ## Open items and known weaknesses
 
+- Release 2.0 has the register port defect above: an access acknowledged during a core reset returns 0.
+  The present RTL is mended and its layout is not yet signed off (runs/release_2_1_run2).
+- The register port's read data register has no reset, so after `rp_rst_n` and before the first access
+  `rp_rdata` holds an unknown value while `rp_ack` is low. Only data while `rp_ack` is high is promised,
+  and the four-state reset simulation checks `rp_rdata` only then. An access served before a core reset
+  is served again after it if the host still holds `rp_req` when the reset ends, so a slow host can see a
+  second acknowledge for one request. A MODE write acknowledged during a core reset is cleared by that
+  reset like any earlier write.
 - No sign-off item is open at either level of release 2.0, so `signoff/pending` is not kept. The first
   part of the run that is to make release 2.1 failed port skew at the top (72.0 ps against 62.5 ps at SS,
   21 port registers late on the `clk` tree, worst `u_merge.rej_out_age[8]`); its causes and fixes are in
