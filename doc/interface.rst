@@ -442,8 +442,9 @@ Bank ports
 
 ``ldq_bank`` has all its pins on one long edge. Budgets are the delays allowed outside the bank against
 the mean clock arrival (Specification, section Budgets). All outputs come from bank registers, except that
-``res_hit``, ``rej_valid`` and ``evict_valid`` are gated by the flush in the bank's stage 2 in the same
-cycle.
+``res_hit`` and ``rej_valid`` are gated by the flush in the bank's stage 2 in the same cycle. That flush
+removes an eviction as the ``evict_valid`` register is loaded, a cycle earlier, so ``evict_valid`` is low in
+the same cycle as well.
 
 .. list-table::
    :header-rows: 1
