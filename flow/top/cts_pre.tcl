@@ -9,3 +9,42 @@ foreach gate [get_cells -hierarchical * -filter "ref_name == ICGx1_ASAP7_75t_R"]
   replace_cell $gate ICGx4_ASAP7_75t_R
 }
 utl::info FLW 974 "clock gates: [llength [get_cells -hierarchical * -filter {ref_name == ICGx4_ASAP7_75t_R}]] at ICGx4"
+
+# Clock gates at their registers
+# The tree builder joins each gate to the branch of the spine's tree nearest to the gate, and the
+# gate then drives its own registers from there. The placer had put the snoop queue slots' gates at
+# x = 143 um with most of their registers at x = 340 to 380 um, so each gated clock ran first west
+# along the spine's west branch and then 260 um back east, and that group set the padding of the
+# whole tree 210 ps above the next one. Each gate is moved to the centre of its registers' clock pins
+# before the tree is built. The enable paths are data paths and are repaired with the rest.
+set block [ord::get_db_block]
+set moved 0
+set distance 0.0
+foreach gate [get_cells -hierarchical * -filter "ref_name == ICGx4_ASAP7_75t_R"] {
+  set inst [sta::sta_to_db_inst $gate]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach term [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$term isInputSignal]} {
+      continue
+    }
+    lassign [$term getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr count
+  }
+  if {$count == 0} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {round($sum_x / $count - [$box getDX] / 2.0)}]
+  set y [expr {round($sum_y / $count - [$box getDY] / 2.0)}]
+  lassign [$inst getLocation] old_x old_y
+  set distance [expr {$distance + (abs($x - $old_x) + abs($y - $old_y)) / double([$block getDbUnitsPerMicron])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr moved
+}
+detailed_placement
+utl::info FLW 975 [format "clock gates: %d moved to the centre of their registers, %.0f um in all" $moved $distance]
