@@ -594,7 +594,11 @@ down the channel.
 
 From the spine buffer the flow's tree builder builds each tree with ``BUFx4`` to ``BUFx12``, and every
 clock gate is built as ``ICGx4_ASAP7_75t_R`` (the same function as the RTL's ``ICGx1`` with four times the
-drive). We keep the tree builder's topology but not its placement. For a subtree whose registers lie in a
+drive). Before the tree is built, each clock gate is moved to the centre of its registers' clock pins,
+because the tree builder joins a gate to the branch nearest to the gate. On the placement of the mended
+register port the four snoop queue slots' gates lay at x = 143 um and most of their registers at 340 to
+380 um, so their clocks went out along the west branch and back east, and the padding of the whole tree
+followed them to 776 ps (runs/release_2_1_run2). We keep the tree builder's topology but not its placement. For a subtree whose registers lie in a
 flat band, which every subtree of the spine is, the tree builder lays its branch points across the wrong
 axis, and legalisation then packs them at one end of the band (top route 6). The tree stage therefore:
 

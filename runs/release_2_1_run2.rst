@@ -35,8 +35,8 @@ Stages
 ------
 
 The bank's stages started at 00:52 at commit 70d5865 (``make bank-views``), and the clone was moved to
-7dceecd at 00:54 and later to 513e17e, before any stage of the top; neither commit changes a file that a
-bank stage reads. ``make signoff`` starts when the bank's views are written.
+7dceecd at 00:54 and to 513e17e at 01:11, before any stage of the top. Neither commit changes a file that
+a bank stage reads. ``make signoff`` started at 03:44:47, when the bank's views were written.
 
 .. list-table::
    :header-rows: 1
@@ -48,3 +48,56 @@ bank stage reads. ``make signoff`` starts when the bank's views are written.
    * - bank synthesis, floorplan, placement, tree
      - 01:07:09
      - ``cts.odb`` 6e68439796b223cfe6e493a073f8fdf0, as in release 2.0 and the first release 2.1 run
+   * - bank global and detailed route (6 threads)
+     - 03:39:24
+     - 2 h 21 min, 17 passes to 0 violations (8638, 1924, 1401, 100, 13, 6, 6, then 1 for nine passes,
+       0), 145,789 um, peak 13.3 GB. The same route took 55 min in release 2.0 and 1 h 21 min in the
+       first release 2.1 run on an earlier machine; CI of 4c0fdd2 ran beside it from 01:27 to 01:52.
+   * - bank final stage and views
+     - 03:44:47
+     - ``final.odb`` b7998b55d0e84be45bf72974c077b5cc, as in the first release 2.1 run
+   * - bank sign-off, beside the top's flow
+     - about 04:18
+     - SIGNOFF PASS ldq_bank, 30 passed; setup +46.2 ps, hold +5.3 ps, 52.491 mW
+   * - top synthesis, floorplan, placement
+     - 03:54:55
+     - new netlist (the register port's read data register lost its reset)
+   * - top tree stage at 513e17e
+     - 04:28:13
+     - padding target 776.3 ps, 932 steps in 72 of 76 groups; setup -363.2 ps at the start of the stage's
+       repair, 4,132 hold buffers. The run was stopped at 04:29 in the global route (below).
+
+Tree stage on the new placement
+-------------------------------
+
+The tree stage pads every group of registers up to the latest group. On this placement the latest was
+the group of ``u_router.u_snoop_queue.g_slot[3].g_tail.u_data_gate.u_icg`` at 776.3 ps, where every other
+group read at most 602 ps before padding. The placer had put the four snoop queue slots' gates at x = 143
+um, beside three of each slot's registers, and the other 35 at x = 340 to 380 um. The tree builder joined
+the gates to the west branch of the spine's tree, so each gated clock ran from the spine buffer at x =
+245 um west to x = 81 um and then east through seven repeaters to the registers. The figures below
+come from the stage's database before padding, read in a separate session with the stage's groups and
+the platform's wire RC (the stage itself takes clock wires on M5), so they read higher than the stage's
+own target (SS, placement estimate, ps)::
+
+   group (mean)  gate CLK  registers     x (um)
+      816.2        649.4   779.6..954.8  144..380   snoop queue slot 3 (tail), gates moved after the tree
+      601.8        516.0   600.7..602.8  220..241   retire and flush gate (next latest)
+
+Moving the gates to their registers after the tree was built (a trial, not committed) left the target
+at 779.8 ps, because the gates stayed on the west branch and only the long wire moved from the gated
+clock to the gate's input. The tree stage now moves every clock gate to the centre of its registers'
+clock pins before the tree is built (commit 97ed12a, 29 gates, 1,587 um in all). The trial of that
+stage in a scratch work area read, with the same separate reading of the groups below::
+
+   [INFO FLW-0975] clock gates: 29 moved to the centre of their registers, 1587 um in all
+   [INFO FLW-0952] clock_balance: clk_spine target 601.8 ps, 70 of 75 groups padded with 399 BUFx4_ASAP7_75t_L
+
+      group (mean)  gate CLK  registers     x (um)
+      624.4        451.9   587.7..763.0  144..380   snoop queue slot 3 (tail)
+      591.6                                         u_bank4 (pin 362.8 and the bank's 228.8)
+
+The three registers of each snoop slot at x = 145 um (``data_q[0]`` to ``data_q[2]``) still read up to
+160 ps after the rest of their group. They are not port registers, and the stage's hold repair and the
+ECOs judge the paths through them. At 05:28 the clone was moved to 97ed12a and ``make signoff`` started
+again; it keeps every bank stage and the top's placement and runs the top from its tree stage.

@@ -30,7 +30,12 @@ reset (commit 7dceecd). The top bench's run `reset_regport` now also sweeps the 
 to 24 `clk` cycles after the rise of `rp_req`. On release 2.0's RTL it fails at starts 13 to 19 for both
 the read and the write, and on the present RTL it passes. The bank's RTL is unchanged, so the top's layout is
 being built again from its synthesis in a `make signoff` from an empty `build/`
-(runs/release_2_1_run2). Until that run signs off, no layout of the present RTL is signed off.
+(runs/release_2_1_run2). On the new placement the placer put the snoop queue's clock gates 200 um
+from most of their registers, the tree builder hung them on the wrong branch of the spine's tree, and
+the tree stage padded every group to their 776 ps. The tree stage now moves each clock gate to its
+registers before the tree is built (commit 97ed12a), which brings the padding's target to 601.8 ps.
+The bank signed off again in that run (SIGNOFF PASS, 30 checks). Until the top signs off, no layout of
+the present RTL is signed off.
 
 **Since release 2.0 the bank's views time each input on the edge that the top gives it** (commit cddea39,
 runs/top_route_8). Release 2.0's views took every input's setup and hold check at an ideal edge, so a slow
