@@ -340,3 +340,13 @@ cause of each change.
      - 0 (router), 0 (drc)
      - 68,826 die
      - release_2_1
+   * - release 2.1 run, second run: ``make signoff`` from an empty build folder after the register port fix
+     - 97ed12a
+     - bank SIGNOFF PASS; top through global route (tree stage fixed for the new placement), route not yet run
+     - +70.3 (global route repair, with its 70 ps margin)
+     - 0
+     - +6.0
+     - 0
+     - 
+     - 68,826 die
+     - release_2_1_run2

@@ -101,3 +101,50 @@ The three registers of each snoop slot at x = 145 um (``data_q[0]`` to ``data_q[
 160 ps after the rest of their group. They are not port registers, and the stage's hold repair and the
 ECOs judge the paths through them. At 05:28 the clone was moved to 97ed12a and ``make signoff`` started
 again; it keeps every bank stage and the top's placement and runs the top from its tree stage.
+
+Second part, from the top's tree stage
+--------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Stage
+     - Ended
+     - Result
+   * - bank stages and views
+     -
+     - kept by their stamps
+   * - bank sign-off, beside the top's flow
+     - about 05:54
+     - SIGNOFF PASS ldq_bank, 30 passed
+   * - top synthesis, floorplan, placement
+     -
+     - kept by their stamps
+   * - top tree stage at 97ed12a
+     - 05:58:06
+     - 29 gates moved, 1,587 um; target 601.8 ps, then 603.9 ps, 417 steps; registers' latency 590.2 ps
+       mean, 564.5 ps at 5% and 603.9 ps at 95%, 23 registers more than 62.5 ps from the mean; bank clock
+       pins +2.3 to +13.1 ps against it; setup -331.6 ps at the start of the stage's repair and +18.2 ps
+       after it, 2,474 hold buffers, hold +9.3 ps
+   * - top global route with repair
+     - 06:06:20
+     - no overflow, 477,423 um; 18 setup endpoints repaired (9 buffers, 17 cells resized); hold +6.0 ps
+       with 500 endpoints under the repair's 10 ps margin
+   * - top detailed route
+     - stopped
+     - started at 06:06 and stopped by hand at 06:13, because it takes about 2 h and the session ends
+       before it would
+
+Stage checksums (md5) of the top so far: ``synth.odb`` da98668c2dd1ef7d4f07cfe08715c0b1, ``place.odb``
+09d95ad4210fe1393280cd119886a111, ``cts.odb`` e325dddbac2f7ec57eca429ede0c5fbe, ``global_route.odb``
+e15c1546196e4ee760ee5825e0586c2a.
+
+The worst setup endpoint at the start of the tree stage's repair was the clock gating check of the snoop
+queue's slot 3 gate, whose enable logic stayed where the placer had put the gate. The 2,474 hold
+buffers were not compared with earlier runs, whose records do not give the tree stage's count.
+
+Not yet run: the top's detailed route, both ECOs, the final stage, the top's sign-off, the project's own
+checks and the hand-off views. The next part runs ``make signoff TOP_SIGNOFF_ARGS=--record`` in the same
+clone and build folder, which keeps every stage above by its stamps and goes on from the top's detailed
+route.
