@@ -133,7 +133,7 @@ Second part, from the top's tree stage
        with 500 endpoints under the repair's 10 ps margin
    * - top detailed route
      - stopped
-     - started at 06:06 and stopped by hand at 06:13, because it takes about 2 h and the session ends
+     - started at 06:06 and stopped by hand at 06:12, because it takes about 2 h and the session ends
        before it would
 
 Stage checksums (md5) of the top so far: ``synth.odb`` da98668c2dd1ef7d4f07cfe08715c0b1, ``place.odb``
