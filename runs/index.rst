@@ -342,11 +342,11 @@ cause of each change.
      - release_2_1
    * - release 2.1 run, second run: ``make signoff`` from an empty build folder after the register port fix
      - 97ed12a
-     - bank SIGNOFF PASS; top through global route (tree stage fixed for the new placement), route not yet run
-     - +70.3 (global route repair, with its 70 ps margin)
+     - bank SIGNOFF PASS; top to GDS, SIGNOFF FAIL ldq_top on port skew (229 ps at SS); top scan shift check fails
+     - +18.9
      - 0
-     - +6.0
+     - +7.8 (FF)
      - 0
-     - 
+     - 0 (router), 0 (drc)
      - 68,826 die
      - release_2_1_run2

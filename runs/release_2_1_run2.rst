@@ -144,7 +144,74 @@ The worst setup endpoint at the start of the tree stage's repair was the clock g
 queue's slot 3 gate, whose enable logic stayed where the placer had put the gate. The 2,474 hold
 buffers were not compared with earlier runs, whose records do not give the tree stage's count.
 
-Not yet run: the top's detailed route, both ECOs, the final stage, the top's sign-off, the project's own
-checks and the hand-off views. The next part runs ``make signoff TOP_SIGNOFF_ARGS=--record`` in the same
-clone and build folder, which keeps every stage above by its stamps and goes on from the top's detailed
-route.
+The next part ran ``make signoff TOP_SIGNOFF_ARGS=--record`` in the same clone and build folder at
+0d6c766, which changes the README and run records only after 97ed12a.
+
+Third part, from the top's detailed route
+-----------------------------------------
+
+``make signoff`` started again at 06:37 and kept every stage above by its stamps. The bank's sign-off ran
+again beside the top's route.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Stage
+     - Ended
+     - Result
+   * - bank sign-off, beside the top's route
+     - about 07:00
+     - SIGNOFF PASS ldq_bank, 30 passed; setup +46.2 ps, hold +5.3 ps, 52.491 mW
+   * - top detailed route (12 threads)
+     - 09:32
+     - 2 h 52 min 55 s, 17 passes to 0 violations (19515, 6109, 5284, 1267, 465, 264, 184, 135, 66, 46,
+       46, 10, 8, 8, 3, 3, 0), 433,625 um, peak 17.5 GB
+   * - first ECO: extraction, repair and route
+     - 10:49
+     - setup +11.8 ps and hold -24.7 ps before repair (45 hold endpoints, the worst
+       ``u_router.u_snoop_queue.head_data[2]``), 0 clock pins over 57 ps, so no clock buffer step; 18
+       hold buffers to +5.1 ps, no setup violation; 47 new or resized cells, 94 nets routed again; no
+       inner clock net changed; routed in attempt 1, 7 passes (1460, 492, 495, 17, 2, 2, 0), 434,190 um,
+       1 h 14 min 31 s
+   * - second ECO: extraction, flat timing at SS, repair and route
+     - 12:02
+     - flat timing at SS before it: setup -41.9 ps at one endpoint (``ret_age[8]`` to
+       ``u_retire_flush.ret_age_q[8]``), hold +23.6 ps; session setup -45.3 ps, hold +5.7 ps; 40 bank
+       input drivers listed, 0 repeaters; setup repair to +27.2 ps, hold repair to +8.0 ps (17 hold
+       buffers); 27 new or resized cells, 58 nets with new guides; no inner clock net changed; routed in
+       attempt 1, 7 passes (422, 295, 271, 6, 2, 2, 0), 434,240 um
+   * - top final stage
+     - 12:06
+     - fill, final report, GDS
+   * - top sign-off
+     - about 12:25
+     - **SIGNOFF FAIL ldq_top**: 29 passed, failed: clocks (13 of 16), on port skew of ``clk`` (below)
+
+Top sign-off: setup +18.9 ps at SS, hold +7.8 ps at FF, 428.84 mW, 434,240 um, drc, lvs, routing, ir,
+mutants and bench pass. The clocks check fails port skew at every corner::
+
+   fail port_skew/func/SS/clk: 0.22902 ns (at most 0.0625), u_router.u_snoop_queue.g_slot[2].data_q[2]$_DFF_P_/CLK at 0.7893, mean 0.5603; 29 of 1255 port registers over
+   fail port_skew/func/TT/clk: 0.17126 ns (at most 0.0625), ...; 23 of 1255 port registers over
+   fail port_skew/func/FF/clk: 0.13835 ns (at most 0.0625), ...; 12 of 1255 port registers over
+
+These are the snoop queue slots' registers at x = 145 um that the tree stage left up to 160 ps after
+their group (above): they are port registers, which the tree stage's record had left unknown. The own
+clock report reads ``clk`` registers at 531.7/567.0/797.4 ps (earliest, mean, latest) at SS, and no tree
+pin over 60 ps at any corner (worst 52.6 ps at SS).
+
+Own checks read in the log of this part (``make -k signoff-top signoff-own handoff stage-checksums``):
+
+- pass: bank and top clock reports (0 pins over 60 ps), ``top-ir`` (0.754% VDD, 0.742% VSS), ``xprop``,
+  ``check-macros``, ``check-floorplan``, ``check-top-floorplan``, ``check-vt-bank`` (0.3%), flat timing
+  at FF (setup +244.7 ps, hold +6.1 ps), ``signoff-scan-planted`` at the bank.
+- **fail**: ``signoff-scan`` at the top: ``SCAN FAIL SE of u_router.g_insert[2].u_skid.slot1[...] is not
+  driven by scan_en`` for many registers of that skid buffer. The cause was not looked at.
+- Not read before the session ended: flat timing at SS on the final database, ``views-flat``,
+  ``views-flat-planted``, ``top-ir-planted``, ``check-vt-top``, the top's planted scan case, the hand-off
+  views and the stage checksums. The chain was still running ``scan-sim-top-planted`` at 14:14.
+
+Release 2.1 is not made: the top's sign-off fails on port skew and the top's scan shift check fails.
+Next: give the snoop queue slots' clock gates' registers one place (their data_q[0..2] at x = 145 um
+against the rest at 340 to 380 um), or balance those registers in the tree stage, and find why the skid
+buffer's scan enables are not driven by ``scan_en`` on this netlist.

@@ -34,10 +34,11 @@ being built again from its synthesis in a `make signoff` from an empty `build/`
 from most of their registers, the tree builder hung them on the wrong branch of the spine's tree, and
 the tree stage padded every group to their 776 ps. The tree stage now moves each clock gate to its
 registers before the tree is built (commit 97ed12a), which brings the padding's target to 601.8 ps.
-The bank signed off again in that run (SIGNOFF PASS, 30 checks), and the top has reached its global
-route with no overflow and hold +6.0 ps at the route's repair. Its detailed route, ECOs and sign-off
-are still to run, in the same clone and build folder, through the stamps. Until the top signs off, no
-layout of the present RTL is signed off.
+The bank signed off again in that run (SIGNOFF PASS, 30 checks). The top was routed and repaired to
+GDS and its sign-off failed: SIGNOFF FAIL at `ldq_top`, 29 passed, clocks failed on port skew of `clk`
+(229 ps at SS against 62.5 ps, the snoop queue slots' `data_q[0..2]` registers), and the project's top
+scan shift check failed (skid buffer scan enables not driven by `scan_en`). No layout of the present RTL
+is signed off (runs/release_2_1_run2).
 
 **Since release 2.0 the bank's views time each input on the edge that the top gives it** (commit cddea39,
 runs/top_route_8). Release 2.0's views took every input's setup and hold check at an ideal edge, so a slow
@@ -140,14 +141,14 @@ at both levels.
 ## Open items and known weaknesses
 
 - Release 2.0 has the register port defect above: an access acknowledged during a core reset returns 0.
-  The present RTL is mended and its layout is not yet signed off: the top is built to its global route
-  at commit 97ed12a, and its detailed route, both ECOs, final stage, sign-off and the own checks have not
-  run (runs/release_2_1_run2). The own checks of the first release 2.1 run, the top's clock report
-  among them, say nothing of this layout.
+  The present RTL is mended and its layout is not signed off: the second release 2.1 run took the top to
+  GDS at 0d6c766 and its sign-off failed port skew of `clk` (229 ps at SS, the snoop queue slots'
+  `data_q[0..2]` at x = 145 um), and `signoff-scan` failed at the top; several own checks were not read
+  before the session ended (runs/release_2_1_run2).
 - The top's tree stage on the new placement leaves 23 registers more than 62.5 ps from the registers'
   mean at SS on the placement estimate, among them three of each snoop queue slot's registers at
   x = 145 um, up to 160 ps after the rest of their group, and its repair inserts 2,474 hold buffers.
-  Whether any of them is a port register, and what the route does to them, is not yet known.
+  They are port registers, and they fail sign-off's port skew after the route (runs/release_2_1_run2).
 - The register port's read data register has no reset, so after `rp_rst_n` and before the first access
   `rp_rdata` holds an unknown value while `rp_ack` is low. Only data while `rp_ack` is high is promised,
   and the four-state reset simulation checks `rp_rdata` only then. An access served before a core reset
