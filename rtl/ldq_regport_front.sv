@@ -22,17 +22,25 @@ module ldq_regport_front (
 );
 
   logic req_start;
+  logic ack_seen;
 
   // Request registers
   // Address and data load only as the request rises, so they stay still for the
   // whole handshake while the core clock side reads them.
-  assign req_start = rp_req && !req_level;
+  assign req_start = rp_req && !req_level && !ack_seen;
 
+  // A core reset clears the acknowledge level while the host may still hold its
+  // request. Once rp_ack has risen for that request and then falls, we withhold the
+  // request level until the host lowers rp_req, so the core clock side does not
+  // serve it a second time after the reset. The level falls one rp_clk edge after
+  // rp_ack, at least one rp_clk period before the shortest core reset ends.
   always_ff @(posedge rp_clk) begin
     if (!rp_rst_n) begin
       req_level <= 1'b0;
+      ack_seen <= 1'b0;
     end else begin
-      req_level <= rp_req;
+      req_level <= rp_req && !(ack_seen && !rp_ack);
+      ack_seen <= rp_req && (ack_seen || rp_ack);
     end
   end
 
