@@ -384,11 +384,13 @@ cycle of the first request's handshake at the pins.
      - Both act. Their order does not matter, since one clears at or older than r and the other at or
        younger than f.
    * - register access and core reset
-     - An access not yet served is served after ``rst_n`` ends if ``rp_req`` is still high. An access that
+     - A request whose ``rp_ack`` has not risen is served after ``rst_n`` ends if ``rp_req`` is still high.
+       A request whose ``rp_ack`` has risen, before or during the reset, is not served again. An access that
        the ``clk`` side served before ``rst_n`` is first sampled low may still be acknowledged at the first
        or second ``rp_clk`` edge of the reset, with that access's data. ``rp_ack`` is low by the third
-       ``rp_clk`` edge. A write whose ``rp_ack`` the host has not yet seen is lost with the cleared register
-       file, or written again after the reset if the host holds ``rp_req``.
+       ``rp_clk`` edge. A write served before the reset is lost with the cleared register file, unless its
+       ``rp_ack`` has not risen and the host still holds ``rp_req``, and then it is written again after the
+       reset.
    * - register access and ``rp_rst_n``
      - No access completes during the reset. A write already passed to the ``clk`` side may or may not take
        effect. A request still held after the reset is served then.

@@ -17,8 +17,8 @@ Handshake
 Inside, ``rp_req`` is registered on ``rp_clk``, and ``rp_we``, ``rp_addr`` and ``rp_wdata`` are captured on
 the edge that first samples ``rp_req`` high and held until the next request. The registered request
 crosses into ``clk`` through an ``ldq_sync`` synchroniser. The ``clk`` side performs the access in the
-first cycle in which it sees the request, exactly once for each rising request, and raises an acknowledge
-level. That level crosses back through a second synchroniser, whose last stage is ``rp_ack``. The ``clk``
+first cycle in which it sees the request, exactly once for each rising request and again after a core
+reset only if ``rp_ack`` has not risen for it, and raises an acknowledge level. That level crosses back through a second synchroniser, whose last stage is ``rp_ack``. The ``clk``
 side keeps the read data in a register that loads only on an access and has no reset. That register is
 sampled into ``rp_rdata`` on ``rp_clk`` while ``rp_ack`` is low and held while ``rp_ack`` is high. An
 access takes a few ``rp_clk`` cycles, and the host must wait for ``rp_ack`` rather than count cycles.

@@ -360,7 +360,8 @@ together with any ``vio_valid`` of that cycle. A check whose violation goes into
 as that violation appears. A check whose violation waits in M while O is held, whether kept or discarded
 there, pulses only once M's content has moved into O or a flush has removed it. A check whose violation a
 flush removes, in M or at the merge stage, pulses like one discarded in M, once M has moved into O or is
-empty. After a flush in cycle t that leaves M empty, its pulses come from cycle t + 2.
+empty. After a flush in cycle t that leaves M empty, the checks whose violations it removed from M pulse
+from cycle t + 2, and a check whose violation was removed at the merge stage pulses in cycle 7.
 
 Resolved checks are counted per port as owed pulses and released one a cycle, each behind any earlier
 owed pulse of the same port. For example, with ``vio_ready`` low, O holds load 300. A ``st0`` check hits
@@ -445,7 +446,7 @@ raw ``rst_n`` pin, which keeps the pin's 680 ps input delay out of every request
 
 ``rp_rst_n`` clears only the ``rp_clk`` half of the register port. The load queue itself, the mode bits
 and the counters are unaffected. ``rst_n`` alone leaves the ``rp_clk`` half running, and a request that
-it holds is served once the core reset ends.
+it holds is served once the core reset ends, unless ``rp_ack`` has already risen for it.
 
 At power-up both resets are applied, in either order or together. Without ``rp_rst_n`` and with ``rp_clk``
 stopped, the request register would keep its power-up value, and the ``clk`` side could serve it as an
