@@ -469,7 +469,10 @@ def structure_checks(level, used):
 
 
 def source_port(level, net):
-    for _ in range(50):
+    # Repair puts dozens of repeaters in series on scan_en, so the walk has no hop limit and stops on a loop.
+    seen = set()
+    while net not in seen:
+        seen.add(net)
         if net is None or net not in level.drivers:
             return None
         driver, pin = level.drivers[net]
