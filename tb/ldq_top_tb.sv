@@ -2690,6 +2690,7 @@ module ldq_top_tb;
     end
 
     run_regport_reset_ack();
+    run_regport_reset_next();
   endtask
 
   // Access held across a core reset
@@ -2815,6 +2816,148 @@ module ldq_top_tb;
       end
     end
     rp_write(R_MODE, 32'h0);
+  endtask
+
+  // Next access after a held request and a core reset
+  // The host samples rp_ack on every rp_clk edge of the sweep and counts each rise against the request
+  // then on rp_req. A request served again after the reset therefore shows as a second rise, or as
+  // the data of the access raised behind it.
+  int      host_rises = 0;
+  bit      host_ack   = 1'b0;
+  string   host_what  = "";
+  realtime host_ack_rose;
+
+  always @(posedge rp_ack) host_ack_rose = $realtime;
+
+  task automatic host_edge();
+    @(negedge rp_clk);
+    if (rp_ack && !host_ack) host_rises++;
+    host_ack = rp_ack;
+  endtask
+
+  task automatic host_raise(bit we, logic [7:0] addr, logic [31:0] wdata, string what);
+    if (host_what != "" && host_rises != 1) error($sformatf("%s: %0d acknowledges for one request", host_what, host_rises));
+    host_what  = what;
+    host_rises = 0;
+    rp_we      = we;
+    rp_addr    = addr;
+    rp_wdata   = wdata;
+    rp_req     = 1'b1;
+  endtask
+
+  task automatic host_wait(bit level);
+    int n;
+    n = 0;
+    while (host_ack != level && n < 400) begin
+      host_edge();
+      n++;
+    end
+    if (host_ack != level && level) error($sformatf("%s: rp_ack did not rise", host_what));
+    if (host_ack != level && !level) error($sformatf("%s: rp_ack did not fall", host_what));
+  endtask
+
+  task automatic run_regport_reset_next();
+    int          points[2][3];
+    int          held[2];
+    logic [31:0] mode;
+
+    // The sweep takes about 130 cycles a point, so the run's watchdog is moved out by a generous bound.
+    max_cycles = max_cycles + 2 * 7 * 25 * 300;
+    mode = 32'h0;
+    host_edge();
+
+    for (int kind = 0; kind < 2; kind++) begin
+      for (int hold = 0; hold <= 6; hold++) begin
+        for (int start = 0; start <= 24; start++) begin
+          string       what;
+          string       where;
+          logic [31:0] value;
+          logic [31:0] first_data;
+          logic [31:0] second_data;
+          realtime     rose;
+          realtime     reset_fall;
+          realtime     reset_end;
+          realtime     lowered;
+          bit          early;
+          int          phase;
+
+          value = kind == 1 ? mode % 3 + 1 : 32'h0;
+          where = $sformatf("rp_req lowered %0d edges after rp_ack, rst_n %0d cycles after rp_req", hold, start);
+          what  = kind == 1 ? $sformatf("MODE write of %0d, %s", value, where) : {"ID read, ", where};
+          rose  = 0.0;
+
+          fork
+            // core reset at its minimum length
+            // rst_n moves 100 ps after the clk edge, as from a register, so that the edge it is driven on
+            // still samples the old level. A fall just ahead of an rp_clk edge then lets an acknowledge
+            // already on its way reach rp_ack on the second rp_clk edge of the reset.
+            begin
+              repeat (start) @(posedge clk);
+              if (start > 0) #0.1;
+              rst_n      = 1'b0;
+              reset_fall = $realtime;
+              cycles(32);
+              #0.1;
+              rst_n      = 1'b1;
+              reset_end  = $realtime;
+            end
+
+            // host
+            begin
+              host_raise(kind == 1, kind == 1 ? R_MODE : R_ID, value, what);
+              host_wait(1'b1);
+              first_data = rp_rdata;
+              rose       = host_ack_rose;
+              // rp_req falls hold edges after rp_ack was seen high, even if the reset has lowered rp_ack since
+              repeat (hold) host_edge();
+              rp_req  = 1'b0;
+              lowered = $realtime;
+              host_edge();
+              host_wait(1'b0);
+
+              host_raise(1'b0, kind == 1 ? R_MODE : 8'h20, 32'h0, kind == 1 ? {"MODE read after the ", what} : {"unmapped read after the ", what});
+              host_wait(1'b1);
+              second_data = rp_rdata;
+              rp_req = 1'b0;
+              host_edge();
+              host_wait(1'b0);
+            end
+          join
+
+          // first rp_ack before, during or after the reset
+          early = rose < reset_end;
+          phase = rose < reset_fall ? 0 : (early ? 1 : 2);
+          points[kind][phase]++;
+          if (early && lowered > reset_end) held[kind]++;
+
+          if (kind == 0) begin
+            if (first_data !== ID_VALUE) error($sformatf("%s: rp_rdata 0x%08h, expected 0x%08h", what, first_data, ID_VALUE));
+            if (second_data !== 32'h0) error($sformatf("unmapped read after the %s: rp_rdata 0x%08h, expected 0", what, second_data));
+          end else begin
+            if (first_data !== (early ? mode : 32'h0))
+              error($sformatf("%s: rp_rdata 0x%08h, expected 0x%08h", what, first_data, early ? mode : 32'h0));
+            mode = early ? 32'h0 : value;
+            if (second_data !== mode)
+              error($sformatf("MODE read after the %s: rp_rdata 0x%08h, expected 0x%08h", what, second_data, mode));
+          end
+        end
+      end
+    end
+
+    // late acknowledges, then MODE back to 0
+    repeat (8) host_edge();
+    host_raise(1'b1, R_MODE, 32'h0, "MODE cleared after the sweep");
+    host_wait(1'b1);
+    rp_req = 1'b0;
+    host_edge();
+    host_wait(1'b0);
+    repeat (8) host_edge();
+    if (host_rises != 1) error($sformatf("%s: %0d acknowledges for one request", host_what, host_rises));
+
+    $display("- ID read and next access over a core reset: first rp_ack before the reset in %0d points, during it in %0d, after it in %0d, and risen with rp_req still held at the end of the reset in %0d",
+             points[0][0], points[0][1], points[0][2], held[0]);
+    $display("- MODE write and next access over a core reset: first rp_ack before the reset in %0d points, during it in %0d, after it in %0d, and risen with rp_req still held at the end of the reset in %0d",
+             points[1][0], points[1][1], points[1][2], held[1]);
   endtask
 
   // Every register and counter through the register port
