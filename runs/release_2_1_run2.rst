@@ -207,11 +207,21 @@ Own checks read in the log of this part (``make -k signoff-top signoff-own hando
   at FF (setup +244.7 ps, hold +6.1 ps), ``signoff-scan-planted`` at the bank.
 - **fail**: ``signoff-scan`` at the top: ``SCAN FAIL SE of u_router.g_insert[2].u_skid.slot1[...] is not
   driven by scan_en`` for many registers of that skid buffer. The cause was not looked at.
-- Not read before the session ended: flat timing at SS on the final database, ``views-flat``,
-  ``views-flat-planted``, ``top-ir-planted``, ``check-vt-top``, the top's planted scan case, the hand-off
-  views and the stage checksums. The chain was still running ``scan-sim-top-planted`` at 14:14.
+- Read from the same log after the session: flat timing at SS on the final database (setup +18.9 ps,
+  hold +23.6 ps), ``views-flat`` (at most 2.4 ps above flat timing in setup at SS and 0.9 ps in hold at
+  FF), ``views-flat-planted`` and ``top-ir-planted`` (both failed their planted input as they must) and
+  ``check-vt-top`` (SLVT 17.7%) pass. The top's planted scan case failed on the same scan enable lines.
+  The hand-off views were still being written when the session ended, and the stage checksums were not
+  reached.
+- The scan enable failure is the check's own: it walked at most 50 buffers back from a scan enable, and
+  the place stage's repair chains up to 52 repeaters on ``scan_en``, so 53 skid buffer flops read as not
+  driven. Every one of the 1,897 scan enables traces to ``scan_en``. With the walk unbounded and stopped
+  on a loop (commit 76950c3), ``make scan-sim-top`` on this run's final databases passes (40 chains,
+  19,036 flops, 0 failed), and the planted case fails its chain 32 as it must.
 
-Release 2.1 is not made: the top's sign-off fails on port skew and the top's scan shift check fails.
-Next: give the snoop queue slots' clock gates' registers one place (their data_q[0..2] at x = 145 um
-against the rest at 340 to 380 um), or balance those registers in the tree stage, and find why the skid
-buffer's scan enables are not driven by ``scan_en`` on this netlist.
+Release 2.1 is not made: the top's sign-off fails on port skew. Read on this run's final database, each
+snoop queue slot's gated clock runs from its gate through seven to nine buffers and repeaters over the
+195 um between its two clusters of registers, so the slots' registers read 644 to 696 ps at SS in the
+east cluster and 737 to 837 ps at x = 145 um, against 577 ps for the mean of every register (a separate
+reading with the platform's Liberty and the final SPEF, higher than sign-off's own figures). The next run splits
+such a gate before the tree is built (runs/release_2_1_run3).
