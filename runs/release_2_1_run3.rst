@@ -1,0 +1,101 @@
+Release 2.1 run, third run: the top laid out again for both register port mends
+================================================================================
+
+This run lays the top out once for both register port mends. The first (commit 7dceecd) keeps the read
+data register through a core reset. The second (commit 8b8c4a4) stops the ``clk`` side from serving a
+held request a second time after a core reset: the front end withholds a held request once its
+``rp_ack`` has risen and fallen, until the host lowers ``rp_req``. The bank's RTL and flow are unchanged.
+
+The run is in a fresh clone with ``build/`` a link to a new folder, into which the bank's stages and the
+platform were copied from the second run's build folder. The bank's stamps key their inputs by content,
+so every bank stage is kept, and the top is built from its synthesis. The stages' own thread counts
+apply (top flow up to its route 6, top routes 12). The run goes stage by stage through ``make`` targets,
+so that each stage can be read before the next starts.
+
+Register port mend
+------------------
+
+The top bench's run ``reset_regport`` now also sweeps a held ID read and a MODE write, each followed at
+once by the next access, with ``rp_req`` lowered 0 to 6 ``rp_clk`` edges after ``rp_ack`` and ``rst_n``
+falling at its minimum length 0 to 24 ``clk`` cycles after the rise of ``rp_req`` (350 points). On the
+front end before the mend it fails::
+
+   ERROR cycle 28122: unmapped read after the ID read, rp_req lowered 3 edges after rp_ack, rst_n 12 cycles after rp_req: rp_rdata 0x4c445100, expected 0
+   ERROR cycle 28162: ID read, rp_req lowered 3 edges after rp_ack, rst_n 13 cycles after rp_req: 2 acknowledges for one request
+   BENCH FAIL 10 errors, stopped in cycle 31266
+
+and, with the ID half left out in a scratch copy, the MODE half fails too (``MODE read after the MODE
+write of 1, hold 3, rst_n 18 cycles after rp_req: rp_rdata 0x00000001, expected 0x00000000``). With the
+mend every run of ``make tb-top`` passes, ``reset_regport`` in 10.8 s (2.3 s before), and ``make xprop``
+passes. Of the sweep's 175 points for each access, 44 have ``rp_ack`` risen while the host still holds
+``rp_req`` at the end of the reset, the case of the fault; 7 reach ``rp_ack`` rising on the second
+``rp_clk`` edge of the reset.
+
+Sign-off's function checks of the top on the mended RTL (``signoff run signoff/ldq_top.toml --only
+lock,design,bench,coverage`` and ``--only mutants``) pass. The mutant check catches 29 of 30 mutants and
+19 of 20 in control logic, as in release 2.0, and names two survivors: bit 2 of one bank entry's age
+stuck at 0, and one inverted term of the merge stage's age comparator for the pin flush at eviction
+port 4.
+
+Clock gates split by cluster
+----------------------------
+
+The second run failed port skew on the snoop queue slots' registers (runs/release_2_1_run2). Each slot's
+clock gate drove three bank select registers at x = 145 um and 35 registers at x = 340 to 380 um through
+one gated net. The tree stage now copies a gate whose registers fall into two clusters more than 50 um
+apart, and the copy drives the smaller cluster (commit 61315a8). The largest gap under any other gate on
+that run's placement was 23.8 um. On this run's placement the stage split the same four gates::
+
+   [INFO FLW-0976] clock gates: u_router.u_snoop_queue.g_slot\[1\].g_inner.u_data_gate.u_icg split, 3 of 38 registers 185 um away
+   [INFO FLW-0977] clock gates: 4 split by cluster
+   [INFO FLW-0975] clock gates: 33 moved to the centre of their registers, 1737 um in all
+   [INFO FLW-0952] clock_balance: clk_spine target 654.9 ps, 77 of 78 groups padded with 523 BUFx4_ASAP7_75t_L
+   [INFO FLW-0953] clock_balance: clk_spine 78 groups, latency 630.5 to 660.5 ps
+   [INFO FLW-0956] clock_balance: clk 1792 registers, mean 645.5, 5% 629.1, 95% 659.4, 0 more than 62.5 ps from the mean
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Stage
+     - Ended
+     - Result
+   * - bank stages and views
+     -
+     - kept by their stamps (copied from the second run)
+   * - top synthesis, floorplan, placement at 61315a8
+     - 16:26
+     - new netlist (one more register in the register port's front end)
+   * - top tree stage
+     - 16:59:35
+     - target 654.9 ps, then 660.5 ps; registers' latency 645.5 ps mean, 629.1 ps at 5% and 659.4 ps at
+       95%, 0 registers more than 62.5 ps from the mean (23 in the second run); bank clock pins -0.0 to
+       +6.9 ps against it; setup -385.3 ps at the start of the stage's repair and -16.2 ps after it
+       (worst the clock gating check of snoop queue slot 1's gate), -19.7 ps at the stage's end; 2,470
+       hold buffers, hold +8.4 ps
+   * - top global route at 61315a8
+     - 17:39:45
+     - failed: 5 overflows after 30 congestion iterations (M4 3, M6 2), each one track over in a spine cell
+       at x = 222 to 226 um, y = 61 to 75 um, 507,398 um (477,423 um in the second run)
+   * - top global route at 7712d56
+     -
+     - started at 18:01 from the kept tree stage
+
+Global route
+------------
+
+The first global route of this placement ended with congestion::
+
+   M4              521325        229893           44.10%             1 /  0 /  3
+   M6              751583        145476           19.36%             1 /  0 /  2
+   Total          3750060        789020           21.04%             2 /  0 /  5
+   [ERROR GRT-0116] Global routing finished with congestion.
+
+The five cells lie in the spine just west of the centre channel, where every horizontal wire between
+the two halves of the die passes, and the count stayed between four and six from the 20th iteration
+on. M4 to M7 carry no cell pins, so the flow's derating of the horizontal M4 and M6 was lowered from
+0.15 and 0.10 to 0.10 and 0.05 (commit 7712d56), and the global route was run again from the kept tree
+stage.

@@ -21,24 +21,22 @@ and it signed off with +21.4 ps of setup at SS, +7.2 ps of hold at FF and +4.7 p
 its top failed on hold at FF, slew, the clock tree's slew and port skew, and IR drop (runs/release_1_0,
 Release notes).
 
-**Release 2.0's register port can return cleared data.** An access that the `clk` side served just
-before `rst_n` is first sampled low may still raise `rp_ack` at the first or second `rp_clk` edge of the
-core reset (Specification, Ordering rules, rule 4), and in release 2.0 the core reset had already cleared
-the register that `rp_rdata` takes on that edge. An ID read then returned 0 and a MODE write returned 0
-instead of MODE's old value. The `clk` side's read data register now loads only on an access and has no
-reset (commit 7dceecd). The top bench's run `reset_regport` now also sweeps the reset's start from 0
-to 24 `clk` cycles after the rise of `rp_req`. On release 2.0's RTL it fails at starts 13 to 19 for both
-the read and the write, and on the present RTL it passes. The bank's RTL is unchanged, so the top's layout is
-being built again from its synthesis in a `make signoff` from an empty `build/`
-(runs/release_2_1_run2). On the new placement the placer put the snoop queue's clock gates 200 um
-from most of their registers, the tree builder hung them on the wrong branch of the spine's tree, and
-the tree stage padded every group to their 776 ps. The tree stage now moves each clock gate to its
-registers before the tree is built (commit 97ed12a), which brings the padding's target to 601.8 ps.
-The bank signed off again in that run (SIGNOFF PASS, 30 checks). The top was routed and repaired to
-GDS and its sign-off failed: SIGNOFF FAIL at `ldq_top`, 29 passed, clocks failed on port skew of `clk`
-(229 ps at SS against 62.5 ps, the snoop queue slots' `data_q[0..2]` registers), and the project's top
-scan shift check failed (skid buffer scan enables not driven by `scan_en`). No layout of the present RTL
-is signed off (runs/release_2_1_run2).
+**Release 2.0's register port has two defects at a core reset, both mended in the present RTL.** An
+access that the `clk` side served just before `rst_n` is first sampled low may still raise `rp_ack` at the
+first or second `rp_clk` edge of the core reset (Specification, Ordering rules, rule 4). In release 2.0
+the core reset had already cleared the register that `rp_rdata` takes on that edge, so an ID read
+returned 0; that register now loads only on an access and has no reset (commit 7dceecd). And the core
+reset cleared the acknowledge level, the only record that a held request had been served, so a request
+still held when the reset ended was served a second time, and a host that had already raised its next
+access could take that second acknowledge for it. The front end now withholds a held request from the
+`clk` side once its `rp_ack` has risen and fallen, until the host lowers `rp_req` (commit 8b8c4a4). The
+top bench's run `reset_regport` sweeps both cases and fails on release 2.0's RTL. The bank's RTL is
+unchanged, so the top is laid out again from its synthesis (runs/release_2_1_run3). The previous run of
+the first mend took the top to GDS and failed sign-off on port skew of `clk`, 229 ps at SS against
+62.5 ps, on the snoop queue slots' registers (runs/release_2_1_run2). Each slot's clock gate drove two
+clusters of registers 195 um apart through one gated net. The tree stage now copies such a gate, so that
+each cluster has its own (commit 61315a8), and on the new placement its tree leaves no register more than
+62.5 ps from the mean at the placement estimate. No layout of the present RTL is signed off yet.
 
 **Since release 2.0 the bank's views time each input on the edge that the top gives it** (commit cddea39,
 runs/top_route_8). Release 2.0's views took every input's setup and hold check at an ideal edge, so a slow
@@ -96,8 +94,9 @@ against its 1.5% share. The project's own checks pass on both final databases: f
 chains, four-state reset simulation, floorplan, SLVT share, macros and IR at the worst point of the
 banks' straps (0.75% and 0.74%).
 
-**RTL freeze: commit 8cecca1.** The bank's RTL has not changed since then. The top's has changed once,
-for the register port's read data above (commit 7dceecd, on a failing test). An RTL change needs a
+**RTL freeze: commit 8cecca1.** The bank's RTL has not changed since then. The top's has changed twice,
+for the register port's read data and its held request above (commits 7dceecd and 8b8c4a4, each on a
+failing test). An RTL change needs a
 reason from a report, a review finding or a failing test, and `make ci` runs sign-off's coverage check
 at both levels.
 
@@ -140,21 +139,24 @@ at both levels.
 
 ## Open items and known weaknesses
 
-- Release 2.0 has the register port defect above: an access acknowledged during a core reset returns 0.
-  The present RTL is mended and its layout is not signed off: the second release 2.1 run took the top to
-  GDS at 0d6c766 and its sign-off failed port skew of `clk` (229 ps at SS, the snoop queue slots'
-  `data_q[0..2]` at x = 145 um), and `signoff-scan` failed at the top; several own checks were not read
-  before the session ended (runs/release_2_1_run2).
-- The top's tree stage on the new placement leaves 23 registers more than 62.5 ps from the registers'
-  mean at SS on the placement estimate, among them three of each snoop queue slot's registers at
-  x = 145 um, up to 160 ps after the rest of their group, and its repair inserts 2,474 hold buffers.
-  They are port registers, and they fail sign-off's port skew after the route (runs/release_2_1_run2).
+- Release 2.0 has the register port defects above. The present RTL is mended and its layout is not
+  signed off. The second release 2.1 run (of the first mend alone) took the top to GDS at 0d6c766 and
+  failed sign-off's port skew of `clk` (229 ps at SS); its scan shift check's failure was the check's own
+  limit of 50 buffers on a scan enable's path, since lifted (runs/release_2_1_run2). The third run is
+  under way (runs/release_2_1_run3).
 - The register port's read data register has no reset, so after `rp_rst_n` and before the first access
   `rp_rdata` holds an unknown value while `rp_ack` is low. Only data while `rp_ack` is high is promised,
-  and the four-state reset simulation checks `rp_rdata` only then. An access served before a core reset
-  is served again after it if the host still holds `rp_req` when the reset ends, so a slow host can see a
-  second acknowledge for one request. A MODE write acknowledged during a core reset is cleared by that
-  reset like any earlier write.
+  and the four-state reset simulation checks `rp_rdata` only then. A MODE write acknowledged during a
+  core reset is cleared by that reset like any earlier write.
+- The top bench's sweep of a held request across a core reset runs `rp_clk` at exactly eight `clk`
+  periods with one phase, and moves the reset in whole `clk` cycles, so other phases and ratios are not
+  simulated. The case in which `rp_ack` first rises on the second `rp_clk` edge of the reset is reached by
+  7 of its 175 points for each access, and only because the sweep drives `rst_n` 100 ps after the `clk`
+  edge.
+- The place stage's repair buffers `scan_en` as a chain of up to 52 repeaters in series (204 buffers,
+  496 scan enables behind more than 40 of them), not as a tree. `scan_en` is a constant in both sign-off
+  modes and the flow's repair meets its timing at the functional period, so nothing fails. The chain's
+  insertion delay, which a tester's turn from shift to capture must allow, was not measured.
 - No sign-off item is open at either level of release 2.0, so `signoff/pending` is not kept. The first
   part of the run that is to make release 2.1 failed port skew at the top (72.0 ps against 62.5 ps at SS,
   21 port registers late on the `clk` tree, worst `u_merge.rej_out_age[8]`); its causes and fixes are in
