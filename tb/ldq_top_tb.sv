@@ -2111,6 +2111,111 @@ module ldq_top_tb;
     end
   endtask
 
+  // Smallest age from start on whose bit bit_index equals level
+  function automatic logic [11:0] age_with_bit(logic [11:0] start, int bit_index, bit level);
+    logic [11:0] step;
+    step = 12'd1 << bit_index;
+    if (start[bit_index] == level) return start;
+    return (start | (step - 12'd1)) + 12'd1;
+  endfunction
+
+  // Eviction by the age copies of both ways
+  // One set a bank holds two loads one age apart, and an older newcomer must evict the
+  // younger. The younger takes each age bit set and clear, in either way.
+  task automatic phase_entry_ages();
+    wait_idle();
+    max_cycles = max_cycles + 8 * 48 * 20;
+    for (int bank = 0; bank < 8; bank++) begin
+      int set;
+      set = (13 + 8 * bank) % 64;
+      for (int bit_index = 0; bit_index < 12; bit_index++) begin
+        for (int young_way = 0; young_way < 2; young_way++) begin
+          for (int level = 0; level < 2; level++) begin
+            logic [11:0] young;
+            int at;
+            int id_new;
+            int acc;
+            int seen;
+            young = age_with_bit(dage + 12'd2, bit_index, 1'(level));
+
+            // the retire keeps the three ages clear of the drop test
+            put_ret(young - 12'd3, cyc);
+            at = cyc + 1;
+            void'(put_ins(young_way, ld_addr(bank, set, 560, 0), 8'h01, young, at));
+            void'(put_ins(1 - young_way, ld_addr(bank, set, 560, 0), 8'h02, young - 12'd1, at));
+            id_new = put_ins(2, ld_addr(bank, set, 560, 0), 8'h04, young - 12'd2, at + 3);
+            cycles(11);
+            acc  = accepted(id_new);
+            seen = first_vio(young, acc, acc + 8);
+            expect_that(acc >= 0 && first_rej(2, young - 12'd2, acc + 4, acc + 4) == acc + 4,
+                        $sformatf("bank %0d set %0d: newcomer %0d to a full set was not rejected in cycle 4", bank, set, young - 12'd2));
+            expect_that(seen >= 0 && h_vc[seen % HIST] == 2'd2,
+                        $sformatf("bank %0d set %0d: load %0d in way %0d and load %0d gave no eviction of %0d",
+                                  bank, set, young, young_way, young - 12'd1, young));
+            put_ret(young, cyc);
+            dage = young + 12'd1;
+            cycles(1);
+          end
+        end
+      end
+    end
+    wait_idle();
+  endtask
+
+  // Flush from the pins meeting an eviction on its way out
+  // The flush and the load the eviction names are one age bit apart, on either side.
+  // In cycle 3 of the rejected newcomer the eviction is at its bank's output, in cycle 4
+  // in the eviction register and in cycle 5 in M, and a flush of that cycle reaches it
+  // only straight from the pins. Cycle 3 is tried in every bank, and cycles 4 and 5,
+  // which are past the banks, in one bank for each bit.
+  task automatic phase_pin_flush_evict();
+    wait_idle();
+    max_cycles = max_cycles + 240 * 20;
+    for (int offset = 3; offset <= 5; offset++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int bit_index = 0; bit_index < 11; bit_index++) begin
+          if (offset > 3 && bank != bit_index % 8) continue;
+          for (int flush_younger = 0; flush_younger < 2; flush_younger++) begin
+            logic [11:0] step;
+            logic [11:0] low;
+            logic [11:0] named;
+            logic [11:0] flush_at_age;
+            int at;
+            int id_new;
+            int acc;
+            int seen;
+            step = 12'd1 << bit_index;
+            low  = age_with_bit(dage + 12'd3, bit_index, 1'b0);
+            named        = flush_younger ? low : low + step;
+            flush_at_age = flush_younger ? low + step : low;
+
+            put_ret(low - 12'd3, cyc);
+            at = cyc + 1;
+            void'(put_ins(0, ld_addr(bank, 60, 570, 0), 8'h01, low - 12'd2, at));
+            void'(put_ins(1, ld_addr(bank, 60, 570, 0), 8'h02, named, at));
+            id_new = put_ins(2, ld_addr(bank, 60, 570, 0), 8'h04, low - 12'd1, at + 3);
+            put_flush(flush_at_age, at + 3 + offset);
+            cycles(11);
+            acc  = accepted(id_new);
+            seen = first_vio(named, acc, cyc);
+            expect_that(acc == at + 3 && first_rej(2, low - 12'd1, acc + 4, acc + 4) == acc + 4,
+                        $sformatf("bank %0d: newcomer %0d to a full set was not accepted at once and rejected in cycle 4", bank, low - 12'd1));
+            if (flush_younger) begin
+              expect_that(seen >= 0 && h_vc[seen % HIST] == 2'd2,
+                          $sformatf("bank %0d: eviction of load %0d lost to a flush at %0d in cycle %0d", bank, named, flush_at_age, offset));
+            end else begin
+              expect_that(seen < 0, $sformatf("bank %0d: eviction of load %0d shown after a flush at %0d in cycle %0d", bank, named, flush_at_age, offset));
+            end
+            put_ret(low + step, cyc);
+            dage = low + step + 12'd1;
+            cycles(1);
+          end
+        end
+      end
+    end
+    wait_idle();
+  endtask
+
   // Runs
 
   task automatic run_workload();
@@ -2233,6 +2338,7 @@ module ldq_top_tb;
       dage = dage + 12'd6;
       cycles(6);
     end
+    phase_entry_ages();
     clear_all();
 
     // random traffic crowded into a few sets
@@ -2412,6 +2518,7 @@ module ldq_top_tb;
       dage = dage + 12'd12;
       cycles(4);
     end
+    phase_pin_flush_evict();
     clear_all();
 
     // random traffic with many flushes
