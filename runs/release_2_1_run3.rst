@@ -35,7 +35,13 @@ Sign-off's function checks of the top on the mended RTL (``signoff run signoff/l
 lock,design,bench,coverage`` and ``--only mutants``) pass. The mutant check catches 29 of 30 mutants and
 19 of 20 in control logic, as in release 2.0, and names two survivors: bit 2 of one bank entry's age
 stuck at 0, and one inverted term of the merge stage's age comparator for the pin flush at eviction
-port 4.
+port 4. The bench's run ``evict`` now tries every age bit of both ways of one set in each bank against
+an older newcomer, and its run ``flush`` puts a pin flush one age bit either side of an eviction in the
+eviction's cycles 3 to 5 (commit ed37589). Each hand-made copy of a mutant then fails its run
+(``ERROR cycle 14262: bank 5 set 53: load 2052 in way 0 and load 2051 gave no eviction of 2052``;
+``ERROR cycle 13448: bank 4: eviction of load 1034 lost to a flush at 1035 in cycle 3``), and
+sign-off's mutant check catches 30 of 30 and 20 of 20 in control logic. Bench and coverage pass (445
+of 445 lines, 157 of 157 branches); the two runs take about 1.5 s more.
 
 Clock gates split by cluster
 ----------------------------

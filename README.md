@@ -134,7 +134,7 @@ at both levels.
 | Checks a cycle without conflicts | at least 3 | 3.0 | bench, test=workload |
 | Back-to-back inserts to one set | at most 1 cycle apart | 1 | bench, test=workload |
 | Withdrawn macro | named nowhere | check-macros passes on netlists, LEF lists, databases and settings | check-macros |
-| Mutants | 26 of 30, 14 of 20 in control logic | bank 30 and 19, top 96.7% and 95.0% | signoff mutants |
+| Mutants | 26 of 30, 14 of 20 in control logic | bank 30 and 19; top 30 of 30 and 20 of 20 on the bench of commit ed37589 (96.7% and 95.0% before it) | signoff mutants, release_2_1_run3 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | signoff coverage |
 
 ## Open items and known weaknesses
