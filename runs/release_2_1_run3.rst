@@ -87,8 +87,14 @@ Stages
      - failed: 5 overflows after 30 congestion iterations (M4 3, M6 2), each one track over in a spine cell
        at x = 222 to 226 um, y = 61 to 75 um, 507,398 um (477,423 um in the second run)
    * - top global route at 7712d56
+     - 18:34:32
+     - no overflow, 499,399 um before repair and 508,668 um after; 33 buffers on 18 nets for slew, 18
+       setup endpoints repaired to the 70 ps margin, 85 hold buffers to the 10 ps margin; 32 min 43 s,
+       most of it in congestion iterations; read separately at SS on the stage's estimate: setup +67.2
+       ps, TNS 0
+   * - top detailed route (12 threads)
      -
-     - started at 18:01 from the kept tree stage
+     - started at 18:34:34
 
 Global route
 ------------
@@ -104,4 +110,15 @@ The five cells lie in the spine just west of the centre channel, where every hor
 the two halves of the die passes, and the count stayed between four and six from the 20th iteration
 on. M4 to M7 carry no cell pins, so the flow's derating of the horizontal M4 and M6 was lowered from
 0.15 and 0.10 to 0.10 and 0.05 (commit 7712d56), and the global route was run again from the kept tree
-stage.
+stage. That raised the resources that the router reports for M4 and M6 by only 0.13% and 0.12%
+(522,021 against 521,325 on M4), so the change did not open the cells by much. The second route went
+from 101 cells over at its 5th congestion iteration and 3 at its 15th to none, and it ended without
+overflow::
+
+   M4              522021        232294           44.50%             0 /  0 /  0
+   M6              752452        145105           19.28%             0 /  0 /  0
+   Total          3751625        777204           20.72%             0 /  0 /  0
+
+At its 20th iteration four cells over a north bank at x = 229 to 231 um, y = 107.7 um, were still one
+track over, which the last iterations cleared. This route therefore passed narrowly, and the congestion
+west of the centre channel is a property of this placement that the detailed route and the ECOs meet.
