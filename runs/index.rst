@@ -342,7 +342,8 @@ cause of each change.
      - release_2_1
    * - release 2.1 run, second run: ``make signoff`` from an empty build folder after the register port fix
      - 97ed12a
-     - bank SIGNOFF PASS; top to GDS, SIGNOFF FAIL ldq_top on port skew (229 ps at SS); top scan shift check fails
+     - bank SIGNOFF PASS; top to GDS, SIGNOFF FAIL ldq_top on port skew (229 ps at SS); the top scan shift
+       check's failure was its own 50-buffer limit, lifted in 76950c3
      - +18.9
      - 0
      - +7.8 (FF)
@@ -350,3 +351,14 @@ cause of each change.
      - 0 (router), 0 (drc)
      - 68,826 die
      - release_2_1_run2
+   * - release 2.1 run, third run: the top again for both register port mends, clock gates split
+     - 7712d56
+     - global route without overflow (the first, at 61315a8, ended with 5); tree stage with 0 registers
+       more than 62.5 ps from the mean; detailed route started
+     - +67.2 (global route estimate)
+     - 0
+     - +10.0 (repair margin)
+     - 0
+     -
+     - 68,826 die
+     - release_2_1_run3
