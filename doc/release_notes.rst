@@ -32,6 +32,17 @@ Not released. Release 2.0 stays the signed-off release until a ``make signoff`` 
   detailed route takes the guides of the inner clock nets that it changed from a global route on the
   clock's layers, M4 to M7 (Specification, section Top tree). Both were found as the causes of the port
   skew below.
+- The register port's front end withholds a held request from the ``clk`` side once its ``rp_ack`` has
+  risen and fallen, until the host lowers ``rp_req``. In release 2.0 a core reset that cleared the
+  acknowledge level while the host still held its request made the ``clk`` side serve the request a
+  second time after the reset, and a host that had already raised its next access could take that second
+  acknowledge for it (Register map, section Handshake). The run ``reset_regport`` sweeps this case too.
+- The top's tree stage copies a clock gate whose registers lie in two clusters more than 50 um apart, so
+  that each cluster has a gate of its own, and moves every gate to the centre of its registers before the
+  tree is built.
+- The top's global route derates the horizontal M4 and M6 by 0.10 and 0.05.
+- The scan shift check follows any number of buffers from a scan enable back to ``scan_en``.
+- The top bench catches every mutant of sign-off's mutant check (30 of 30).
 
 The run that is to make release 2.1 started from an empty build folder and runs in parts
 (runs/release_2_1). In its first part the bank signed off and the top failed sign-off's port skew at SS
