@@ -599,7 +599,13 @@ drive). Before the tree is built, each clock gate is moved to the centre of its 
 because the tree builder joins a gate to the branch nearest to the gate. On the placement of the mended
 register port the four snoop queue slots' gates lay at x = 143 um and most of their registers at 340 to
 380 um, so their clocks went out along the west branch and back east, and the padding of the whole tree
-followed them to 776 ps (runs/release_2_1_run2). We keep the tree builder's topology but not its placement. For a subtree whose registers lie in a
+followed them to 776 ps (runs/release_2_1_run2). Each of those gates also drives three bank select
+registers at x = 145 um, 195 um from the rest, and one gated net across that gap left them up to 229 ps
+late at sign-off. A gate whose registers fall into two clusters more than 50 um apart is therefore copied
+first, and the copy drives the smaller cluster from the same clock, enable and scan enable. The largest
+gap under any other gate is about 24 um (runs/release_2_1_run3).
+
+We keep the tree builder's topology but not its placement. For a subtree whose registers lie in a
 flat band, which every subtree of the spine is, the tree builder lays its branch points across the wrong
 axis, and legalisation then packs them at one end of the band (top route 6). The tree stage therefore:
 
