@@ -73,7 +73,8 @@ Modes and scan
 
 The block has two modes. In ``func`` ``scan_en`` is low, and in ``shift`` it is high with ``clk`` and
 ``rp_clk`` both at 10 ns. The constraints of each mode hold ``scan_en`` constant, so no path from it is
-timed. It must therefore settle before the clocks run in the new mode. ``scan_en`` also drives the SE pin
+timed. It must therefore settle before the clocks run in the new mode. It reaches the furthest scan
+enable about 2.2 ns after the port at SS. ``scan_en`` also drives the SE pin
 of every clock gate, so gated registers shift.
 
 The 40 chains enter on ``scan_in[39:0]`` and leave on ``scan_out[39:0]`` at the south edge. Their ports are

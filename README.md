@@ -156,8 +156,9 @@ at both levels.
 - The place stage's repair buffers `scan_en` as a chain of up to 52 repeaters in series (204 buffers,
   496 scan enables behind more than 40 of them), not as a tree. `scan_en` is a constant in both sign-off
   modes and has no input delay in the constraints, so no mode times it. Read at SS on the second release
-  2.1 run's final database with its SPEF, it reaches the furthest scan enable 2.15 ns after the port, so
-  a tester must hold `scan_en` steady for two `clk` periods before the first capture or shift edge.
+  2.1 run's final database with its SPEF, it reaches the furthest scan enable 2.15 ns after the port.
+  The integration notes ask for `scan_en` to settle before the clocks run in the new mode, which covers
+  it, but a tree would cut that delay and the skew among the scan enables.
 - No sign-off item is open at either level of release 2.0, so `signoff/pending` is not kept. The first
   part of the run that is to make release 2.1 failed port skew at the top (72.0 ps against 62.5 ps at SS,
   21 port registers late on the `clk` tree, worst `u_merge.rej_out_age[8]`); its causes and fixes are in
