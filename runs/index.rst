@@ -354,7 +354,7 @@ cause of each change.
    * - release 2.1 run, third run: the top again for both register port mends, clock gates split
      - 7712d56
      - global route without overflow (the first, at 61315a8, ended with 5); tree stage with 0 registers
-       more than 62.5 ps from the mean; detailed route started
+       more than 62.5 ps from the mean; detailed route stopped at 77 violations after 11 passes
      - +67.2 (global route estimate)
      - 0
      - +10.0 (repair margin)

@@ -93,8 +93,10 @@ Stages
        most of it in congestion iterations; read separately at SS on the stage's estimate: setup +67.2
        ps, TNS 0
    * - top detailed route (12 threads)
-     -
-     - started at 18:34:34
+     - stopped
+     - started at 18:34:34 and still running at 21:20, when the session had to end: 11 passes
+       (23130, 7231, 6436, 1524, 812, 571, 298, 244, 159, 120, 77); the second run's route stood at 46
+       after the same number of passes and ended at 0 after 17
 
 Global route
 ------------
@@ -122,3 +124,12 @@ overflow::
 At its 20th iteration four cells over a north bank at x = 229 to 231 um, y = 107.7 um, were still one
 track over, which the last iterations cleared. This route therefore passed narrowly, and the congestion
 west of the centre channel is a property of this placement that the detailed route and the ECOs meet.
+
+Where the run stands
+--------------------
+
+The top's stages up to its global route are kept in the build folder by their stamps (``synth.odb``,
+``place.odb``, ``cts.odb``, ``global_route.odb``). The detailed route was stopped with the session, so
+the next part starts from it: about 3 h of route, 2 h 30 min for the two ECO stages, then the final
+stage, sign-off and the own checks. The bank's stages are kept as well. Nothing of this run is signed
+off yet.

@@ -36,7 +36,9 @@ the first mend took the top to GDS and failed sign-off on port skew of `clk`, 22
 62.5 ps, on the snoop queue slots' registers (runs/release_2_1_run2). Each slot's clock gate drove two
 clusters of registers 195 um apart through one gated net. The tree stage now copies such a gate, so that
 each cluster has its own (commit 61315a8), and on the new placement its tree leaves no register more than
-62.5 ps from the mean at the placement estimate. No layout of the present RTL is signed off yet.
+62.5 ps from the mean at the placement estimate. Its global route ended without overflow and with
+timing met at the repair's margins, and its detailed route was stopped at 77 violations after 11
+passes, when the session ended. No layout of the present RTL is signed off yet.
 
 **Since release 2.0 the bank's views time each input on the edge that the top gives it** (commit cddea39,
 runs/top_route_8). Release 2.0's views took every input's setup and hold check at an ideal edge, so a slow
@@ -142,8 +144,9 @@ at both levels.
 - Release 2.0 has the register port defects above. The present RTL is mended and its layout is not
   signed off. The second release 2.1 run (of the first mend alone) took the top to GDS at 0d6c766 and
   failed sign-off's port skew of `clk` (229 ps at SS); its scan shift check's failure was the check's own
-  limit of 50 buffers on a scan enable's path, since lifted (runs/release_2_1_run2). The third run is
-  under way (runs/release_2_1_run3).
+  limit of 50 buffers on a scan enable's path, since lifted (runs/release_2_1_run2). The third run, of
+  both mends, reached the top's detailed route; the route, both ECOs, sign-off and the own checks are
+  still to run (runs/release_2_1_run3).
 - The register port's read data register has no reset, so after `rp_rst_n` and before the first access
   `rp_rdata` holds an unknown value while `rp_ack` is low. Only data while `rp_ack` is high is promised,
   and the four-state reset simulation checks `rp_rdata` only then. A MODE write acknowledged during a
