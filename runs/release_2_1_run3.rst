@@ -114,6 +114,20 @@ Stages
        figures (setup +5.0 ps at SS on its estimate), 107 new or resized cells and 307 nets to route
        again, and 2 inner clock nets guided on M4 to M7; its detailed route started at 02:17 and was
        still running when the session had to end
+   * - top first ECO at 87c4545, second start
+     - 07:15:40
+     - started at 03:43:56 from the kept route; the same repair as the stopped start (setup +5.0 ps at SS
+       on its estimate, hold +5.1 ps, 107 new or resized cells, at most 2.4 um moved); detailed route in
+       three attempts: the first two stopped in their third pass with DRT-1231 (04:48 and 06:00), the
+       third, with the wires of both listed pins' nets removed, ended with 0 violations after 5 passes
+       (1,672, 587, 551, 16, 0) in 1 h 13 min 30 s; the stage took 3 h 31 min 44 s
+   * - top second ECO at 87c4545
+     - running
+     - read on the first ECO's extraction at SS: setup -17.9 ps (the clock gating check of snoop queue
+       slot 1's gate again), hold -7.2 ps; one bank input driver listed, no
+       repeater; setup repaired to +26.1 ps (4 cells resized, 2 pin swaps), then hold to +8.0 ps (1 hold
+       buffer), after which setup read +15.2 ps; 88 new or resized cells and 181 nets to route again;
+       its detailed route started at 07:26
 
 Global route
 ------------
@@ -170,11 +184,46 @@ with 94 cells resized (30 up, 64 in Vt), 21 pin swaps and 2 clones; hold then re
 second ECO repairs at its 8 ps margin. The first ECO's setup repair therefore no longer buffers nets
 (commit 87c4545), as the second ECO's already did not.
 
+First ECO's detailed route
+--------------------------
+
+The first ECO at 87c4545 was started again from the kept route, since the stopped start had written no
+stamp. Its repair repeated the stopped start's figures. Its detailed route stopped twice in its third
+pass, each time about 2 min into the pass, with::
+
+   [ERROR DRT-1231] Pin u_router.g_store\[1\].u_queue.g_slot\[1\].data_q\[15\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_router.g_store\[0\].u_queue.head_data\[10\]$_DFF_P_/SE does not have access point
+
+and the stage routed again each time with the wires of that pin's net removed as well (``_03091_``, then
+the scan enable net ``net9428``). The first two passes of all three attempts gave the same counts
+(1,670 or 1,672, then 587). The third attempt ended without violations. The two stopped attempts cost 2 h
+10 min of the stage's 3 h 32 min.
+
+Neither flop nor any cell within 3 um of it differs between the route's database and the ECO's placed
+database (same master, place and orientation), so the ECO's cells do not explain these stops, as in
+route 7 (runs/guards_1). The router's pin access step reported every pin of the 608 unique instances with
+access points (``#stdCellPinNoAp = 0``). In the router's source the message is given when none of a pin's
+access points lies inside the route box of the worker that holds the pin's net; a net whose kept wires
+meet the pin away from its access points, near a worker's edge, would meet that condition. That the
+kept wires do so was not checked, so the cause is still not established.
+
+Second ECO
+----------
+
+On the first ECO's own extraction setup read -17.9 ps at SS, where the first ECO's estimate had read
++5.0 ps; the worst path is again the clock gating check of snoop queue slot 1's gate. Its enable path
+is the one that crosses the spine three times (First ECO above). The second ECO's setup repair, which
+only resizes and swaps pins, took it to +26.1 ps with 4 cells resized and 2 pin swaps, and its hold
+repair (-7.2 ps before, at scan inputs of the merge stage) to +8.0 ps with one hold buffer, after which
+setup read +15.2 ps on the stage's estimate. 88 cells are new or resized and 181 nets are routed again.
+
 Where the run stands
 --------------------
 
-The top's stages up to its detailed route are kept in the build folder by their stamps (``synth.odb``,
-``place.odb``, ``cts.odb``, ``global_route.odb``, ``route.odb``), and so are the bank's. The first ECO at
-87c4545 was started at 02:09 and stopped with the session, so the next part starts from it: about 1 h 20
-min for each ECO stage, then the final stage, sign-off and the own checks. Nothing of this run is signed
-off yet.
+The top's stages up to its first ECO are kept in the build folder by their stamps (``synth.odb``,
+``place.odb``, ``cts.odb``, ``global_route.odb``, ``route.odb``, ``eco.odb``), and so are the bank's. The
+bank's sign-off at 87c4545 was run on its own (``make signoff-bank THREADS=3``) while the first ECO
+routed, and ended in ``SIGNOFF PASS ldq_bank: 30 passed``, with the bank's figures unchanged (setup +46.2
+ps, hold +5.3 ps, 52.5 mW). The second ECO's detailed route was still running when the session had to
+end, so the next part starts from it: about 1 h 15 min for that stage, then the final stage, the top's
+sign-off and the own checks. Nothing of the top of this run is signed off yet.

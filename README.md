@@ -40,8 +40,11 @@ each cluster has its own (commit 61315a8), and on the new placement its tree lea
 timing met at the repair's margins, and its detailed route ended without violations. On the route's
 extraction setup read -71.6 ps at SS, on a clock gate's enable that crosses the spine three times, and
 the first ECO's setup repair stopped with a tool error (RSZ-0074) in rebuffering. It now repairs without
-rebuffering, which reached +5.0 ps on that database (commit 87c4545). No layout of the present RTL is
-signed off yet.
+rebuffering, which reached +5.0 ps on that database (commit 87c4545). That ECO then routed without
+violations, in its third attempt after two stops with DRT-1231; on its own extraction setup read -17.9 ps
+at SS on the same gate, which the second ECO's repair took to +15.2 ps on its estimate (hold +8.0 ps)
+before its route. The bank's sign-off at 87c4545 ended in SIGNOFF PASS (30 checks) with the figures
+below. No layout of the present top RTL is signed off yet.
 
 **Since release 2.0 the bank's views time each input on the edge that the top gives it** (commit cddea39,
 runs/top_route_8). Release 2.0's views took every input's setup and hold check at an ideal edge, so a slow
@@ -148,8 +151,14 @@ at both levels.
   signed off. The second release 2.1 run (of the first mend alone) took the top to GDS at 0d6c766 and
   failed sign-off's port skew of `clk` (229 ps at SS); its scan shift check's failure was the check's own
   limit of 50 buffers on a scan enable's path, since lifted (runs/release_2_1_run2). The third run, of
-  both mends, has the top routed without violations; both ECOs, sign-off and the own checks are still
-  to run (runs/release_2_1_run3).
+  both mends, has the top routed and its first ECO routed without violations; the second ECO's route,
+  the final stage, the top's sign-off and the own checks are still to run (runs/release_2_1_run3).
+- In the third release 2.1 run the enable of snoop queue slot 1's clock gate is the worst setup path
+  after every route: its logic is split between the slot's two register clusters, so the path crosses
+  the congested spine three times at y = 62 to 64 um. The global route's estimate read it 139 ps better
+  than the route's extraction, and the first ECO's estimate 22.9 ps better than its own extraction. The
+  second ECO repairs setup by sizing alone. A placement that keeps that logic with its gate would cure
+  it, and needs a new layout from placement (runs/release_2_1_run3).
 - The register port's read data register has no reset, so after `rp_rst_n` and before the first access
   `rp_rdata` holds an unknown value while `rp_ack` is low. Only data while `rp_ack` is high is promised,
   and the four-state reset simulation checks `rp_rdata` only then. A MODE write acknowledged during a
@@ -188,7 +197,9 @@ at both levels.
   against 1 h 28 min and 1 h 05 min for the full routes of route 6). The detailed router stops with
   DRT-1231 (a pin without an access point) on a few nets that the ECO did not touch, and the stage routes
   again with those nets' wires removed: the first ECO stopped once (on a scan input), the second twice (a
-  scan enable and a scan input), each attempt that stopped costing 3 to 22 min. The same two scan inputs
+  scan enable and a scan input), each attempt that stopped costing 3 to 22 min. In the third release 2.1 run the first ECO's route
+  stopped twice, each time in its third pass, on a flop's data input and on a scan enable, and the two
+  attempts cost 2 h 10 min (runs/release_2_1_run3). The same two scan inputs
   stopped the router on the placements of both route 6 and route 7; why their pins lose their access
   points was not found (runs/top_eco_5). No cell beside the three pins that stopped route 7's ECOs was
   added, resized or moved by the ECO, so new cells beside them do not explain it (runs/guards_1).
