@@ -48,7 +48,10 @@ TOP_GLOBAL_ROUTE_INPUTS = $(TOP_SAVE)/cts.stamp flow/top/global_route_pre.tcl
 TOP_ROUTE_INPUTS = $(TOP_SAVE)/global_route.stamp flow/top/backend.mk
 # The detailed router runs alone on the machine and repeats itself exactly at a fixed thread count.
 TOP_ROUTE_THREADS := 12
+# Pins whose nets' wires the first ECO's route removes from its first attempt (top_eco_route)
+TOP_ECO_FREE_SEED := flow/top/eco_free_pins.txt
 TOP_ECO_INPUTS = $(TOP_SAVE)/route.stamp flow/top/eco.tcl flow/top/eco_extract.tcl flow/top/eco_route.tcl flow/top/eco_free_nets.tcl \
+	$(TOP_ECO_FREE_SEED) \
 	flow/top/global_route_pre.tcl flow/common/clock_tree.tcl
 TOP_ECO2_INPUTS = $(TOP_SAVE)/eco.stamp flow/top/eco2.tcl flow/top/eco2_extract.tcl \
 	flow/top/eco2_route.tcl flow/top/eco_free_nets.tcl flow/top/global_route_pre.tcl scripts/flat_timing.tcl mk/flat.mk constraints/ldq_top_func.sdc \
@@ -142,14 +145,15 @@ top-route: top-global-route
 	  $(TOP_STAMP) write $(TOP_SAVE)/route.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS)" -- $(TOP_ROUTE_INPUTS); \
 	fi
 
-# Detailed route of an ECO stage, $(1) its script and $(2) its log stem, with $(3) as settings. The
-# router can stop with DRT-1231 (a pin without an access point) on a net whose wires the ECO kept:
-# the pins that it names are then listed in $(2)_free_pins.txt and the route runs again from the
-# same placed database with those nets' wires removed as well, up to TOP_ECO_ROUTE_ATTEMPTS times.
-# Any other failure ends the stage.
+# Detailed route of an ECO stage, $(1) its script and $(2) its log stem, with $(3) as settings and
+# $(4) an optional list of pins whose nets' wires are removed from the first attempt on. The router
+# can stop with DRT-1231 (a pin without an access point) on a net whose wires the ECO kept: the pins
+# that it names are then added to $(2)_free_pins.txt and the route runs again from the same placed
+# database with those nets' wires removed as well, up to TOP_ECO_ROUTE_ATTEMPTS times. Any other
+# failure ends the stage.
 TOP_ECO_ROUTE_ATTEMPTS := 4
 define top_eco_route
-{ free=$(abspath $(TOP_RESULTS))/$(2)_free_pins.txt; rm -f $$free; attempt=1; \
+{ free=$(abspath $(TOP_RESULTS))/$(2)_free_pins.txt; rm -f $$free; $(if $(4),test -f $(4) || exit 1; { grep -v '^#' $(4) || true; } > $$free;) attempt=1; \
   while ! $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(3) TOP_ECO_FREE_PINS=$$free run RUN_SCRIPT=$(CURDIR)/$(1) \
       RUN_LOG_NAME_STEM=$(2)_$$attempt; do \
     pins=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $(TOP_LOGS)/$(2)_$$attempt.log); \
@@ -176,7 +180,7 @@ top-eco: top-route
 	  $(ORFS_TOP) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	  $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl \
 	    RUN_LOG_NAME_STEM=5_4_eco && \
-	  $(call top_eco_route,flow/top/eco_route.tcl,5_4_eco_route,$(TOP_ECO_SETTINGS)) && \
+	  $(call top_eco_route,flow/top/eco_route.tcl,5_4_eco_route,$(TOP_ECO_SETTINGS),$(TOP_ECO_FREE_SEED)) && \
 	  cp $(TOP_RESULTS)/5_4_eco.odb $(TOP_SAVE)/eco.odb && \
 	  $(TOP_STAMP) write $(TOP_SAVE)/eco.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO_SETTINGS)" -- $(TOP_ECO_INPUTS); \
 	fi
