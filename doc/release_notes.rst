@@ -43,6 +43,9 @@ Not released. Release 2.0 stays the signed-off release until a ``make signoff`` 
 - The top's global route derates the horizontal M4 and M6 by 0.10 and 0.05.
 - The scan shift check follows any number of buffers from a scan enable back to ``scan_en``.
 - The top bench catches every mutant of sign-off's mutant check (30 of 30).
+- The first ECO's detailed route removes from its first attempt the wires of the nets on the pins listed
+  in ``flow/top/eco_free_pins.txt``; any pin on which the router still stops with DRT-1231 is added and
+  the route runs again, as before.
 
 The run that is to make release 2.1 started from an empty build folder and runs in parts
 (runs/release_2_1). In its first part the bank signed off and the top failed sign-off's port skew at SS

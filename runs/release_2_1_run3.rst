@@ -217,13 +217,67 @@ only resizes and swaps pins, took it to +26.1 ps with 4 cells resized and 2 pin 
 repair (-7.2 ps before, at scan inputs of the merge stage) to +8.0 ps with one hold buffer, after which
 setup read +15.2 ps on the stage's estimate. 88 cells are new or resized and 181 nets are routed again.
 
+Rebuild on a new machine
+------------------------
+
+The build folder of the parts above did not survive the machine, which was replaced with an empty one
+of the same kind. The run went on from an empty ``build/`` in the checkout of 3375b52, whose only change
+to a stage is the first ECO's list of pins whose nets' wires its route removes from its first attempt
+(``flow/top/eco_free_pins.txt``, the two pins of the DRT-1231 stops above), so that its route repeats
+the third attempt at once. The stages' thread counts are unchanged (bank flow 6, top up to its route 6,
+top routes 12). Every stage repeated the first build's result (times of 30 December):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Stage
+     - Ended
+     - Result
+   * - bank synthesis to tree stage
+     - 00:50
+     - ``cts.odb`` 6e68439796b223cfe6e493a073f8fdf0, as in every earlier build
+   * - bank route, final stage and views (6 threads)
+     - 02:00:58
+     - 17 passes to 0 violations with the second run's counts (8638, 1924, ..., 0); ``final.odb``
+       b7998b55d0e84be45bf72974c077b5cc as before
+   * - bank sign-off (``make signoff-bank THREADS=3``), beside the top's flow
+     - 02:15:01
+     - ``SIGNOFF PASS ldq_bank: 30 passed``; setup +46.24 ps, hold +5.25 ps, 52.491 mW
+   * - bank own checks (``make -k bank-clock-report check-macros check-floorplan check-vt-bank``)
+     - 02:02:00
+     - all pass: 0 of 3,800 clock pins over 60 ps at each corner (worst 56.8 ps at SS), macros, floorplan,
+       SLVT share 0.3%
+   * - top synthesis, floorplan, placement
+     - 02:06
+     -
+   * - top tree stage
+     - 02:20
+     - the same four gates split, target 654.9 ps then 660.5 ps, 523 padding buffers, as before
+   * - top global route
+     - 02:40:50
+     - no overflow; M4 522,021 resources and 232,294 demand, 499,399 um before repair, as before
+   * - top detailed route (12 threads)
+     - 04:49:00
+     - 0 violations after the same 22 passes (23130, 7231, ..., 3, 3, 0), 395,800 vias, in 2 h 08 min 07 s
+       (4 h 02 min 51 s on the earlier machine)
+   * - top first ECO
+     - 05:20:53
+     - the same repair (setup -71.6 ps before it, 1 clock buffer stepped up, 1 hold buffer, 107 new or
+       resized cells, 307 nets to route again); with the wires of the two listed pins' nets removed
+       (``_03091_`` and ``net9428``) its route gave the third attempt's counts (1672, 587, 551, 16, 0) in
+       its first, in 27 min 34 s; the stage took 31 min 40 s
+   * - top second ECO
+     - 06:07:18
+     - the same repair as before (setup -17.9 ps and hold -7.2 ps before it, +26.1 ps after the setup
+       repair, +15.2 ps and hold +8.0 ps after the hold repair, on its estimate; 88 new or resized cells,
+       181 nets); routed in its first attempt, 7 passes (2374, 487, 422, 26, 19, 19, 0), in 40 min 15 s;
+       the stage took 46 min 25 s
+
 Where the run stands
 --------------------
 
-The top's stages up to its first ECO are kept in the build folder by their stamps (``synth.odb``,
-``place.odb``, ``cts.odb``, ``global_route.odb``, ``route.odb``, ``eco.odb``), and so are the bank's. The
-bank's sign-off at 87c4545 was run on its own (``make signoff-bank THREADS=3``) while the first ECO
-routed, and ended in ``SIGNOFF PASS ldq_bank: 30 passed``, with the bank's figures unchanged (setup +46.2
-ps, hold +5.3 ps, 52.5 mW). The second ECO's detailed route was still running when the session had to
-end, so the next part starts from it: about 1 h 15 min for that stage, then the final stage, the top's
-sign-off and the own checks. Nothing of the top of this run is signed off yet.
+The bank's stages, views and sign-off are rebuilt at 3375b52 and pass, and the top's stages up to
+its final stage (``final.odb``, ended 06:10:06) are kept in the build folder by their stamps. The first ECO's route now takes one attempt
+of about 28 min on this machine where it took three over 3 h 32 min. The top's sign-off and the own checks were started at 06:10 and stopped with the session before any result; the next part starts from the final stage: the top's sign-off (``make signoff-top TOP_SIGNOFF_ARGS=--record``), the project's own checks on both final databases and the hand-off views. The second ECO's estimate left setup at +15.2 ps, and each extraction of this layout so far read worse than the estimate before it (by 139 ps after the global route and 22.9 ps after the first ECO), so setup at SS on the final database is the item to read first. Nothing of the top of
+this run is signed off yet.

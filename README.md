@@ -43,8 +43,11 @@ the first ECO's setup repair stopped with a tool error (RSZ-0074) in rebuffering
 rebuffering, which reached +5.0 ps on that database (commit 87c4545). That ECO then routed without
 violations, in its third attempt after two stops with DRT-1231; on its own extraction setup read -17.9 ps
 at SS on the same gate, which the second ECO's repair took to +15.2 ps on its estimate (hold +8.0 ps)
-before its route. The bank's sign-off at 87c4545 ended in SIGNOFF PASS (30 checks) with the figures
-below. No layout of the present top RTL is signed off yet.
+before its route. That run's build folder was lost with its machine. Rebuilt from an empty folder at
+3375b52 on a new machine, every stage repeated its result, the bank's sign-off ended in SIGNOFF PASS
+(30 checks) with the figures below, and the first ECO's route, which now removes the two stopping nets'
+wires from its first attempt, routed without violations in one attempt. The second ECO then routed without violations in one attempt, and the final stage wrote its GDS; the top's sign-off and the project's own checks are still to run. No layout of
+the present top RTL is signed off yet.
 
 **Since release 2.0 the bank's views time each input on the edge that the top gives it** (commit cddea39,
 runs/top_route_8). Release 2.0's views took every input's setup and hold check at an ideal edge, so a slow
@@ -151,8 +154,7 @@ at both levels.
   signed off. The second release 2.1 run (of the first mend alone) took the top to GDS at 0d6c766 and
   failed sign-off's port skew of `clk` (229 ps at SS); its scan shift check's failure was the check's own
   limit of 50 buffers on a scan enable's path, since lifted (runs/release_2_1_run2). The third run, of
-  both mends, has the top routed and its first ECO routed without violations; the second ECO's route,
-  the final stage, the top's sign-off and the own checks are still to run (runs/release_2_1_run3).
+  both mends, rebuilt at 3375b52, has the bank signed off and the top routed through both ECOs without violations and through its final stage; the top's sign-off and the own checks are still to run (runs/release_2_1_run3).
 - In the third release 2.1 run the enable of snoop queue slot 1's clock gate is the worst setup path
   after every route: its logic is split between the slot's two register clusters, so the path crosses
   the congested spine three times at y = 62 to 64 um. The global route's estimate read it 139 ps better
@@ -199,7 +201,8 @@ at both levels.
   again with those nets' wires removed: the first ECO stopped once (on a scan input), the second twice (a
   scan enable and a scan input), each attempt that stopped costing 3 to 22 min. In the third release 2.1 run the first ECO's route
   stopped twice, each time in its third pass, on a flop's data input and on a scan enable, and the two
-  attempts cost 2 h 10 min (runs/release_2_1_run3). The same two scan inputs
+  attempts cost 2 h 10 min (runs/release_2_1_run3); that ECO's route now removes those two nets' wires
+  from its first attempt (`flow/top/eco_free_pins.txt`), a list that holds for this layout alone. The same two scan inputs
   stopped the router on the placements of both route 6 and route 7; why their pins lose their access
   points was not found (runs/top_eco_5). No cell beside the three pins that stopped route 7's ECOs was
   added, resized or moved by the ECO, so new cells beside them do not explain it (runs/guards_1).
