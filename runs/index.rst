@@ -357,7 +357,10 @@ cause of each change.
        more than 62.5 ps from the mean; detailed route without violations after 22 passes; first ECO
        stopped by RSZ-0074 in rebuffering, then run without it (87c4545) and routed without violations
        in its third attempt after two DRT-1231 stops; bank SIGNOFF PASS; rebuilt on a new machine at
-       3375b52 with the same results stage by stage, the first ECO routed in one attempt; second ECO routed without violations in one attempt; final stage written; sign-off and own checks not yet run
+       3375b52 with the same results stage by stage, the first ECO routed in one attempt; second ECO routed
+       without violations in one attempt; final stage written; that build lost, rebuilt again at 24d21e5
+       through the top's global route with the same results (bank SIGNOFF PASS, own checks pass); top
+       route, ECOs, final stage, sign-off and own checks not yet run
      - +67.2 (global route estimate); -71.6 on the route's extraction; -17.9 on the first ECO's
      - -82.8 (route's extraction)
      - -3.6 (route's extraction); -7.2 (first ECO's)

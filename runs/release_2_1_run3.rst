@@ -274,10 +274,63 @@ top routes 12). Every stage repeated the first build's result (times of 30 Decem
        181 nets); routed in its first attempt, 7 passes (2374, 487, 422, 26, 19, 19, 0), in 40 min 15 s;
        the stage took 46 min 25 s
 
+Second rebuild on a new machine
+-------------------------------
+
+The build folder of the rebuild above was lost with its machine in turn, and the next machine is of the
+slower kind of the second run (runs/release_2_1_run2), 15 cores at 2.00 GHz. The run went on from an
+empty ``build/`` in the checkout of 24d21e5, whose changes since 3375b52 are to records and the README
+alone, so every stage's inputs are the same. The stages' thread counts are unchanged. Every stage that
+ran repeated the earlier builds' result (times of 30 December):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Stage
+     - Ended
+     - Result
+   * - bank synthesis to tree stage
+     - 15:56:34
+     - ``cts.odb`` 6e68439796b223cfe6e493a073f8fdf0, as in every earlier build
+   * - bank route, final stage and views (6 threads)
+     - 18:12:34
+     - 17 passes to 0 violations with the same counts (8638, 1924, 1401, 100, 13, 6, 6, 1, ..., 1, 0),
+       252,494 vias, in 2 h 00 min 20 s; the route, final stage and views took 2 h 16 min after the
+       tree stage, against 1 h 11 min on the machine of the first rebuild;
+       ``final.odb`` b7998b55d0e84be45bf72974c077b5cc as before
+   * - bank sign-off (``make signoff-bank THREADS=3``), beside the top's flow
+     - 18:39:19
+     - ``SIGNOFF PASS ldq_bank: 30 passed``; setup +46.24 ps, hold +5.25 ps, 52.491 mW
+   * - bank own checks (``make -k bank-clock-report check-macros check-floorplan check-vt-bank xprop``)
+     - 18:42:16
+     - all pass: 0 of 3,800 clock pins over 60 ps at each corner (worst 56.8 ps at SS, 41.4 ps at TT,
+       37.7 ps at FF), macros, floorplan, SLVT share 0.3%, four-state reset simulation
+   * - top synthesis, floorplan, placement
+     - 18:21:45
+     -
+   * - top tree stage
+     - 18:51:36
+     - the same four gates split, target 654.9 ps then 660.5 ps, 523 padding buffers, as before
+   * - top global route
+     - 19:28:33
+     - no overflow; M4 522,021 resources and 232,294 demand, 499,399 um before repair, as before; the
+       stage took 36 min 55 s (about 21 min on the machine of the first rebuild)
+
+The top's detailed route was not started. On the machine of the first rebuild it took 2 h 08 min, and
+the earlier run on a machine of this kind took 4 h 02 min 51 s for the same route, which is more than
+this working session had left. The route, both ECOs, the final stage, the top's sign-off and the own
+checks of the top together need about 7 h here.
+
 Where the run stands
 --------------------
 
-The bank's stages, views and sign-off are rebuilt at 3375b52 and pass, and the top's stages up to
-its final stage (``final.odb``, ended 06:10:06) are kept in the build folder by their stamps. The first ECO's route now takes one attempt
-of about 28 min on this machine where it took three over 3 h 32 min. The top's sign-off and the own checks were started at 06:10 and stopped with the session before any result; the next part starts from the final stage: the top's sign-off (``make signoff-top TOP_SIGNOFF_ARGS=--record``), the project's own checks on both final databases and the hand-off views. The second ECO's estimate left setup at +15.2 ps, and each extraction of this layout so far read worse than the estimate before it (by 139 ps after the global route and 22.9 ps after the first ECO), so setup at SS on the final database is the item to read first. Nothing of the top of
+The bank's stages, views and sign-off are rebuilt at 24d21e5 and pass, and the top's stages up to its
+global route are kept in the build folder by their stamps; each repeated the earlier builds' result.
+The next part starts from the top's detailed route (``make top-route``), then ``make top-eco``,
+``make top-eco2`` and ``make top-final``, the top's sign-off (``make signoff-top
+TOP_SIGNOFF_ARGS=--record``), the project's own checks on both final databases and the hand-off views.
+On the first rebuild the second ECO's estimate left setup at +15.2 ps, and each extraction of this
+layout so far read worse than the estimate before it (by 139 ps after the global route and 22.9 ps after
+the first ECO), so setup at SS on the final database is the item to read first. Nothing of the top of
 this run is signed off yet.

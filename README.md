@@ -46,8 +46,13 @@ at SS on the same gate, which the second ECO's repair took to +15.2 ps on its es
 before its route. That run's build folder was lost with its machine. Rebuilt from an empty folder at
 3375b52 on a new machine, every stage repeated its result, the bank's sign-off ended in SIGNOFF PASS
 (30 checks) with the figures below, and the first ECO's route, which now removes the two stopping nets'
-wires from its first attempt, routed without violations in one attempt. The second ECO then routed without violations in one attempt, and the final stage wrote its GDS; the top's sign-off and the project's own checks are still to run. No layout of
-the present top RTL is signed off yet.
+wires from its first attempt, routed without violations in one attempt. The second ECO then routed
+without violations in one attempt, and the final stage wrote its GDS. That build folder was lost with
+its machine as well. Rebuilt again from an empty folder at 24d21e5 on a slower machine, the bank's
+stages, sign-off (SIGNOFF PASS) and own checks and the top's stages through its global route repeated
+their results; the top's detailed route, both ECOs, the final stage, the top's sign-off and the
+project's own checks of the top are still to run. No layout of the present top RTL is signed off yet,
+and the last signed-off layout is release 2.0 at 525a836, which carries both defects.
 
 **Since release 2.0 the bank's views time each input on the edge that the top gives it** (commit cddea39,
 runs/top_route_8). Release 2.0's views took every input's setup and hold check at an ideal edge, so a slow
@@ -154,7 +159,11 @@ at both levels.
   signed off. The second release 2.1 run (of the first mend alone) took the top to GDS at 0d6c766 and
   failed sign-off's port skew of `clk` (229 ps at SS); its scan shift check's failure was the check's own
   limit of 50 buffers on a scan enable's path, since lifted (runs/release_2_1_run2). The third run, of
-  both mends, rebuilt at 3375b52, has the bank signed off and the top routed through both ECOs without violations and through its final stage; the top's sign-off and the own checks are still to run (runs/release_2_1_run3).
+  both mends, rebuilt again at 24d21e5 from an empty build folder, has the bank signed off with its own
+  checks passing and the top through its global route; the top's detailed route, both ECOs, final
+  stage, sign-off and own checks are still to run. On this machine they take about 7 h, more than a
+  working session leaves, so the run is made in parts through its stamps and needs its build folder
+  kept between sessions (runs/release_2_1_run3).
 - In the third release 2.1 run the enable of snoop queue slot 1's clock gate is the worst setup path
   after every route: its logic is split between the slot's two register clusters, so the path crosses
   the congested spine three times at y = 62 to 64 um. The global route's estimate read it 139 ps better
