@@ -7,7 +7,8 @@
 
 GUARDS_OUT ?= $(BUILD)/guards
 GUARDS_THREADS ?= 4
-GUARDS_CASES := eco_mode eco_guides eco2_mode eco2_guides eco2_route eco_clock_guides eco_clock_layers eco_clock_missing eco_clock_cut
+GUARDS_CASES := eco_mode eco_guides eco2_mode eco2_guides eco2_route eco_clock_guides eco_clock_layers eco_clock_missing eco_clock_cut \
+	eco3_report eco3_guides
 
 # $(1) case, $(2) expected FLW number, $(3) inputs as source=name, the source in $(TOP_SAVE) and the
 # name in the case's results folder, $(4) settings
@@ -51,6 +52,16 @@ guard-eco2_route:
 	$(call guard_case,eco2_route,0947,$(GUARDS_RESULTS)/5_5_eco2_placed.odb=5_5_eco2_placed.odb route.sdc=5_1_grt.sdc \
 	  $(GUARDS_RESULTS)/5_5_eco2.guide=5_5_eco2.guide $(GUARDS_RESULTS)/5_5_eco2_route_free_pins.txt=5_5_eco2_route_free_pins.txt,\
 	  $(TOP_ECO2_SETTINGS) TOP_ECO_FREE_PINS=$(abspath $(GUARDS_OUT))/eco2_route/results/asap7/ldq_top/base/5_5_eco2_route_free_pins.txt)
+
+# The third ECO's first round on the second ECO's database and its extraction (the stage's first
+# round writes it). The guides' case takes a slew limit of 100 ps, so that some net is repaired.
+GUARDS_ECO3_FILES := eco2.odb=5_6_eco3_r0.odb route.sdc=5_1_grt.sdc $(GUARDS_RESULTS)/5_6_eco3_r1.spef=5_6_eco3_r1.spef
+GUARDS_ECO3_ROUND := TOP_ECO3_IN=5_6_eco3_r0.odb TOP_ECO3_SPEF=5_6_eco3_r1.spef TOP_ECO3_OUT=5_6_eco3_r1 TOP_ECO3_REPAIR=1
+guard-eco3_report:
+	$(call guard_case,eco3_report,1152,$(GUARDS_ECO3_FILES),$(TOP_ECO3_SETTINGS) $(GUARDS_ECO3_ROUND))
+guard-eco3_guides:
+	$(call guard_case,eco3_guides,1163,$(GUARDS_ECO3_FILES),$(TOP_ECO3_SETTINGS) $(GUARDS_ECO3_ROUND) \
+	  TOP_ECO3_SLEW_CLEAN=100 TOP_ECO3_SLEW_TARGET=100)
 
 # The first ECO's route from its placed database: the guides of its inner clock nets on the clock's
 # layers (eco_free_nets.tcl). The database must hold an inner clock net that the ECO changed, as

@@ -56,9 +56,11 @@ TOP_ECO_INPUTS = $(TOP_SAVE)/route.stamp flow/top/eco.tcl flow/top/eco_extract.t
 TOP_ECO2_INPUTS = $(TOP_SAVE)/eco.stamp flow/top/eco2.tcl flow/top/eco2_extract.tcl \
 	flow/top/eco2_route.tcl flow/top/eco_free_nets.tcl flow/top/global_route_pre.tcl scripts/flat_timing.tcl mk/flat.mk constraints/ldq_top_func.sdc \
 	$(BUILD)/bank/final.v $(BUILD)/bank/final.spef
-TOP_FINAL_INPUTS = $(TOP_SAVE)/eco2.stamp flow/top/fill_pre.tcl flow/top/final_report_pre.tcl $(TOP_BANK_GDS)
+TOP_ECO3_INPUTS = $(TOP_SAVE)/eco2.stamp flow/top/eco3.tcl flow/top/eco3_extract.tcl flow/top/eco3_route.tcl \
+	flow/top/eco_free_nets.tcl flow/top/global_route_pre.tcl flow/top/flow.sdc constraints/ldq_top_func.sdc constraints/ldq_top_io.sdc
+TOP_FINAL_INPUTS = $(TOP_SAVE)/eco3.stamp flow/top/fill_pre.tcl flow/top/final_report_pre.tcl $(TOP_BANK_GDS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-eco2 top-final top-place-timing top-picture \
+.PHONY: top-synth top-floorplan top-place top-cts top-global-route top-route top-eco top-eco2 top-eco3 top-final top-place-timing top-picture \
 	top-layout-picture check-top-floorplan
 
 # The bank views come from the bank flow's abstract. Once they exist, their content is part of the
@@ -219,13 +221,49 @@ top-eco2: top-eco
 	  $(TOP_STAMP) write $(TOP_SAVE)/eco2.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO2_SETTINGS)" -- $(TOP_ECO2_INPUTS); \
 	fi
 
+# Third ECO: rounds of checks and repairs on the extraction of the last route (eco3.tcl). Each round
+# extracts the database that the round before routed, checks the slew and capacitance limits (Liberty's,
+# or 300 ps where that is higher) and setup and hold at 3 ps, and where any fails, sizes up or splits the
+# nets over 270 ps and repairs setup at 12 ps and hold at 6 ps, by sizing alone for setup; its changed
+# nets are then routed around the wires kept. After TOP_ECO3_ROUNDS repairing rounds one more round
+# only checks and reports. The stage keeps the last routed database either way, and sign-off judges it.
+TOP_ECO3_ROUNDS := 2
+TOP_ECO3_SETTINGS = TOP_ECO3_SLEW_CLEAN=300 TOP_ECO3_SLEW_TARGET=270 TOP_ECO3_SETUP_CLEAN=3 TOP_ECO3_HOLD_CLEAN=3 \
+	TOP_ECO3_SETUP_MARGIN=12 TOP_ECO3_HOLD_MARGIN=6 TOP_ECO3_ROUNDS=$(TOP_ECO3_ROUNDS)
+top-eco3: top-eco2
+	@if $(TOP_STAMP) check $(TOP_SAVE)/eco3.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO3_SETTINGS)" -- $(TOP_ECO3_INPUTS); then \
+	  echo "top-eco3: inputs unchanged, $(TOP_SAVE)/eco3.odb kept"; \
+	else \
+	  rm -f $(TOP_SAVE)/eco3.stamp && \
+	  cp $(TOP_SAVE)/eco2.odb $(TOP_RESULTS)/5_6_eco3_r0.odb && \
+	  cp $(TOP_SAVE)/route.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
+	  round=1 && \
+	  while :; do \
+	    in=5_6_eco3_r$$((round - 1)).odb; stem=5_6_eco3_r$$round; \
+	    repair=$$([ $$round -le $(TOP_ECO3_ROUNDS) ] && echo 1 || echo 0); \
+	    $(ORFS_TOP) TOP_ECO3_IN=$$in TOP_ECO3_SPEF=$$stem.spef run RUN_SCRIPT=$(CURDIR)/flow/top/eco3_extract.tcl \
+	      RUN_LOG_NAME_STEM=$${stem}_extract || exit 1; \
+	    $(ORFS_TOP) NUM_CORES=$(TOP_ROUTE_THREADS) $(TOP_ECO3_SETTINGS) TOP_ECO3_IN=$$in TOP_ECO3_SPEF=$$stem.spef \
+	      TOP_ECO3_OUT=$$stem TOP_ECO3_REPAIR=$$repair run RUN_SCRIPT=$(CURDIR)/flow/top/eco3.tcl RUN_LOG_NAME_STEM=$$stem || exit 1; \
+	    if [ -f $(TOP_RESULTS)/$$stem.clean ] || [ $$repair -eq 0 ]; then \
+	      echo "top-eco3: round $$round $$([ -f $(TOP_RESULTS)/$$stem.clean ] && echo 'found nothing to repair' || echo 'left the checks above failing'); $$in kept"; \
+	      cp $(TOP_RESULTS)/$$in $(TOP_RESULTS)/5_6_eco3.odb || exit 1; \
+	      break; \
+	    fi; \
+	    $(call top_eco_route,flow/top/eco3_route.tcl,$${stem}_route,$(TOP_ECO3_SETTINGS) TOP_ECO3_OUT=$$stem) || exit 1; \
+	    round=$$((round + 1)); \
+	  done && \
+	  cp $(TOP_RESULTS)/5_6_eco3.odb $(TOP_SAVE)/eco3.odb && \
+	  $(TOP_STAMP) write $(TOP_SAVE)/eco3.stamp $(TOP_SETTINGS) "THREADS=$(TOP_ROUTE_THREADS) $(TOP_ECO3_SETTINGS)" -- $(TOP_ECO3_INPUTS); \
+	fi
+
 # Filler cells, final report with extraction, GDS and the final netlist
-top-final: top-eco2
+top-final: top-eco3
 	@if $(TOP_STAMP) check $(TOP_SAVE)/final.stamp $(TOP_SETTINGS) -- $(TOP_FINAL_INPUTS); then \
 	  echo "top-final: inputs unchanged, $(TOP_SAVE)/final.odb kept"; \
 	else \
 	  rm -f $(TOP_SAVE)/final.stamp && \
-	  cp $(TOP_SAVE)/eco2.odb $(TOP_RESULTS)/5_2_route.odb && \
+	  cp $(TOP_SAVE)/eco3.odb $(TOP_RESULTS)/5_2_route.odb && \
 	  cp $(TOP_SAVE)/route.sdc $(TOP_RESULTS)/5_1_grt.sdc && \
 	  $(ORFS_TOP) PRE_FILLCELL_TCL=$(CURDIR)/flow/top/fill_pre.tcl do-5_3_fillcell do-5_route do-5_route.sdc do-finish && \
 	  $(ORFS_TOP) do-gds && \

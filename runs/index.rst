@@ -359,9 +359,13 @@ cause of each change.
        in its third attempt after two DRT-1231 stops; bank SIGNOFF PASS; rebuilt on a new machine at
        3375b52 with the same results stage by stage, the first ECO routed in one attempt; second ECO routed
        without violations in one attempt; final stage written; that build lost, rebuilt again at 24d21e5
-       through the top's global route with the same results (bank SIGNOFF PASS, own checks pass); top
-       route, ECOs, final stage, sign-off and own checks not yet run
-     - +67.2 (global route estimate); -71.6 on the route's extraction; -17.9 on the first ECO's
+       through the top's global route with the same results (bank SIGNOFF PASS, own checks pass); a
+       ``make signoff`` of ec6fc12 run on other machines failed the top's sign-off on slew (36 pins over
+       at SS, worst 0.580 ns), setup (-21.7 ps at SS) and the record; rebuilt again at ec6fc12 through the
+       top's global route with the same results; a third ECO added, tried on the bank only; top route,
+       ECOs, final stage, sign-off and own checks not yet run here
+     - +67.2 (global route estimate); -71.6 on the route's extraction; -17.9 on the first ECO's;
+       -21.7 in the sign-off of ec6fc12 run elsewhere
      - -82.8 (route's extraction)
      - -3.6 (route's extraction); -7.2 (first ECO's)
      - 0

@@ -325,12 +325,80 @@ checks of the top together need about 7 h here.
 Where the run stands
 --------------------
 
-The bank's stages, views and sign-off are rebuilt at 24d21e5 and pass, and the top's stages up to its
-global route are kept in the build folder by their stamps; each repeated the earlier builds' result.
-The next part starts from the top's detailed route (``make top-route``), then ``make top-eco``,
-``make top-eco2`` and ``make top-final``, the top's sign-off (``make signoff-top
-TOP_SIGNOFF_ARGS=--record``), the project's own checks on both final databases and the hand-off views.
-On the first rebuild the second ECO's estimate left setup at +15.2 ps, and each extraction of this
-layout so far read worse than the estimate before it (by 139 ps after the global route and 22.9 ps after
-the first ECO), so setup at SS on the final database is the item to read first. Nothing of the top of
-this run is signed off yet.
+Nothing of the top of this run is signed off. The build folder of 31 December holds the bank's stages,
+views and sign-off and the top's stages through global route, each as before (section "Sign-off of
+ec6fc12 and a third ECO" below). The next part starts from the top's detailed route (``make
+top-route``), then ``make top-eco``, ``make top-eco2``, the new ``make top-eco3`` and ``make top-final``,
+the top's sign-off (``make signoff-top TOP_SIGNOFF_ARGS=--record``), the project's own checks on both
+final databases and the hand-off views. On this machine kind the route alone takes about 4 h.
+
+Sign-off of ec6fc12 and a third ECO
+-----------------------------------
+
+A ``make signoff`` of ec6fc12 from an empty build folder, run on two other machines, took this run
+through the top's route, both ECOs and the final stage, and the top's sign-off failed. Its report lines
+for the failing items, as given from that run (its reports were not kept here)::
+
+   ldq_top:electrical:slew/func/SS: 36 pins over; worst _23366_/A1 0.5798 ns (at most 0.32), _23965_/A1 0.5798 ns (at most 0.32)
+   ldq_top:electrical:slew/func/TT: 21 pins over; worst _23366_/A1 0.5393 ns (at most 0.32), _23965_/A1 0.5393 ns (at most 0.32)
+   ldq_top:electrical:slew/func/FF: 21 pins over; worst _23366_/A1 0.5185 ns (at most 0.32), _23965_/A1 0.5184 ns (at most 0.32)
+   ldq_top:electrical: 3 more items fail
+   ldq_top:record:cell_area_um2: 3246.5, recorded as 3075.9 (within 61.5)
+   ldq_top:record:setup_slack_ns: -0.021661, recorded as 0.027182 (within 0.025)
+   ldq_top:record:synth_cells: 18524, recorded as 17636 (within 353)
+   ldq_top:slack:setup/func/SS: -0.021661 ns (at least 0), flush_age[11] to u_merge.vio_valid$_SDFF_PN0_/D; 11 of 5065 endpoints miss, by 0.07025 ns in all
+
+The three further electrical items were not named in those lines. The record's figures are release
+2.0's (runs/signoff.csv): the present RTL synthesises to 18,524 cells at the top against 17,636, so the
+record is renewed only by the first sign-off of this RTL's layout that passes.
+
+What was read here (31 December, on a machine of the slower kind): the build folder was empty again, so
+the bank and the top through global route were rebuilt at ec6fc12 and repeated every earlier result
+(bank ``cts.odb`` 6e68439796b223cfe6e493a073f8fdf0 and ``final.odb`` b7998b55d0e84be45bf72974c077b5cc,
+bank sign-off ``SIGNOFF PASS ldq_bank: 30 passed``, top ``cts.odb`` ef716824462ff54d76aaf3dd87214d8e,
+global route without overflow at 499,399 um). The top's detailed route, both ECOs and the final stage
+were not run here, so the failing database itself was not read. On the global route's database, timed
+on the placement estimate at SS:
+
+- ``_23366_/A1`` and ``_23965_/A1`` are the two far loads of one branch of insert skid 1's
+  ``head_age[0]``, which feeds age comparators at x = 47, 148 and 267 um along the spine. At global
+  route a repair buffer at x = 169.8 um (``place8059``, BUFx3) drives that branch's 98 um to the two
+  cells at x = 268 um, at 113.6 ps. Sign-off read 580 ps there after the ECOs, five times as much, and
+  nearly the same at every corner (0.58, 0.54 and 0.52 ns), which is the mark of a wire rather than a
+  weak driver. The neighbouring bits ``head_age[1]`` and ``[2]`` feed the same cells.
+- ``flush_age[11]`` to ``u_merge.vio_valid`` has +165.3 ps at global route: the port's buffer, a repair
+  buffer and five gates, with the capture register 54 ps before the clock's mean arrival.
+
+Both items are 187 ps and a factor of five from their global route figures, far beyond what the route
+moved any earlier path of this layout. The ECOs' setup repairs may remove buffers (the resizer's
+``UnbufferMove`` is the first move of their sequence), and a net that an ECO joins that way is timed in
+its session without parasitics; that either ECO did so on these nets was not established, since their
+databases were not read. What is certain is that no stage times the second ECO's route: its repair sees
+the nets that it changes without parasitics, and the final stage only fills and writes.
+
+So a third ECO (``make top-eco3``, ``flow/top/eco3.tcl``) now stands between the second ECO and the
+final stage. Each round extracts the last routed database as the earlier ECOs do, lists every net with a
+pin over the slew or capacitance limit with its driver, its loads and the span of its pins, and checks
+setup and hold. Where a pin is over 300 ps (or Liberty's lower limit) or either slack is under 3 ps, it
+sizes up each driver of a net over 270 ps while that brings the net's pins under it, timed on the net's
+own parasitics, gives a net still over a repeater halfway between its driver and the pins still over,
+repairs setup at 12 ps by sizing, Vt swaps and pin swaps alone and hold at 6 ps, and routes the changed
+nets around the wires kept. Two such rounds may run, and a last round only checks and reports; the
+stage keeps the last routed database for sign-off to judge. Its route stage and its guards are those of
+the second ECO.
+
+The stage was tried on the bank's routed database (``5_2_route.odb`` of this rebuild, with the bank's
+constraints, in a work area of its own), since no routed top was at hand. On its extraction the bank
+reads setup +45.7 ps and hold +3.8 ps, and 9 pins over 280 ps (worst 290.0 ps, on a 55-load net of
+the insert stage). With the thresholds lowered to 260 and 250 ps to make it act: 25 pins over, four drivers sized up
+(BUFx10 to BUFx12, BUFx5 to BUFx8 in two steps, BUFx5 to BUFx6f), two repeaters, one hold buffer, hold
++6.1 ps after repair, 6 new or resized cells and 11 nets with guides. Its route of those nets on the bank
+was still running at the end of the session (1,039, 749 and 746 violations after three passes), so the
+stage's route and second round were not seen to finish there. The two new guards fail on their planted
+faults on the same database: FLW-1152 on a limit report line that does not parse, and FLW-1163 on an
+empty guide file (``tests/cases/guards/eco3_report.tcl`` and ``eco3_guides.tcl``; ``make
+guard-eco3_report guard-eco3_guides`` runs them on a routed top).
+
+The third ECO has not run on the top. Whether its slew repair and its setup repair by sizing clear the
+items above is open until the top's route and both ECOs are built again; the setup miss on
+``flush_age[11]`` may need more than sizing if its cause is a wire that an ECO joined.

@@ -10,7 +10,7 @@ trap 'rm -rf "$scratch"' EXIT
 
 bank_files="synth.v synth.odb floorplan.odb global_place.odb place.odb cts.odb global_route.odb route.odb final.odb
   final.v final.spef final.gds views/ldq_bank.lef views/ldq_bank_slow.lib views/ldq_bank_typical.lib views/ldq_bank_fast.lib"
-top_files="synth.v synth.odb floorplan.odb global_place.odb place.odb cts.odb global_route.odb route.odb eco.odb eco2.odb
+top_files="synth.v synth.odb floorplan.odb global_place.odb place.odb cts.odb global_route.odb route.odb eco.odb eco2.odb eco3.odb
   final.odb final.v final.spef final.gds"
 
 {
