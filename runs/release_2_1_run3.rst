@@ -393,8 +393,11 @@ reads setup +45.7 ps and hold +3.8 ps, and 9 pins over 280 ps (worst 290.0 ps, o
 the insert stage). With the thresholds lowered to 260 and 250 ps to make it act: 25 pins over, four drivers sized up
 (BUFx10 to BUFx12, BUFx5 to BUFx8 in two steps, BUFx5 to BUFx6f), two repeaters, one hold buffer, hold
 +6.1 ps after repair, 6 new or resized cells and 11 nets with guides. Its route of those nets on the bank
-was still running at the end of the session (1,039, 749 and 746 violations after three passes), so the
-stage's route and second round were not seen to finish there. The two new guards fail on their planted
+(``eco3_route.tcl``, 6 threads) went 1,039, 749, 746 and 18 violations in four passes in 34 min and
+then stopped with DRT-1231 on a pin whose net's wires it had kept
+(``u_entries/g_entry\[67\].u_retire_order/_52_/B``), as the top's ECO routes have done. A second
+attempt with that net's wires removed, as the stage's route loop makes it, was in its first pass at
+the end of the session, so the stage's route and its second round were not seen to finish there. The two new guards fail on their planted
 faults on the same database: FLW-1152 on a limit report line that does not parse, and FLW-1163 on an
 empty guide file (``tests/cases/guards/eco3_report.tcl`` and ``eco3_guides.tcl``; ``make
 guard-eco3_report guard-eco3_guides`` runs them on a routed top).
