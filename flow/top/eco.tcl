@@ -146,11 +146,15 @@ utl::info FLW 932 "eco: $resized clock buffer steps up, $split clock nets split"
 # which the incremental route lacks for a net that kept its detailed wires: in the third release 2.1
 # run it stopped with RSZ-0074 (a route to 1 of 2 pins) after 70 iterations, at -20.3 ps. Without it,
 # sizing, Vt swaps, pin swaps and two clones took the same database from -71.6 ps to +5.0 ps.
+# Nor does it remove buffers. The resizer's buffer removal checks fanout and capacitance but not
+# slew, and the net that it joins keeps only the extraction of its surviving part, since the
+# parasitics here come from a SPEF: on the bank's routed database, five buffers removed this way left
+# their loads reading 78 to 132 ps where a placement estimate of the joined nets gives 201 to 464 ps.
 source $::env(FASTROUTE_TCL)
 source $::env(LDQ_ROOT)/flow/top/global_route_pre.tcl
 global_route -start_incremental
 repair_timing -hold -hold_margin $hold_margin -verbose
-repair_timing -setup -setup_margin $setup_margin -skip_buffering -verbose
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -verbose
 global_route -end_incremental -allow_congestion
 
 # Placement of new and resized cells only

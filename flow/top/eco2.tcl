@@ -114,15 +114,17 @@ eco_report "after bank repeaters"
 
 # Data paths
 # Setup is repaired through the views with a margin that covers what the full route moves, and hold
-# after it, since hold repair keeps the setup slack that it finds. The repair neither clones gates nor
-# buffers nets: the new wires of either would be timed here without parasitics, and a clone on a bank
-# input path once read 50 ps worse in flat timing after the route.
+# after it, since hold repair keeps the setup slack that it finds. The repair neither clones gates,
+# buffers nets nor removes buffers: the new wires of each would be timed here without parasitics (a
+# joined net keeps only the extraction of its surviving part), and a clone on a bank input path once
+# read 50 ps worse in flat timing after the route.
 # As in the first ECO, the repair runs inside an incremental global route, without which a resized
 # cell crashed the router's database callback.
 source $::env(FASTROUTE_TCL)
 source $::env(LDQ_ROOT)/flow/top/global_route_pre.tcl
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering -verbose
+repair_timing -setup -setup_margin $::env(TOP_ECO_SETUP_MARGIN) -skip_gate_cloning -skip_buffering \
+  -skip_buffer_removal -verbose
 eco_report "after setup repair"
 repair_timing -hold -hold_margin $::env(TOP_ECO_HOLD_MARGIN) -verbose
 global_route -end_incremental -allow_congestion
