@@ -362,10 +362,13 @@ cause of each change.
        through the top's global route with the same results (bank SIGNOFF PASS, own checks pass); a
        ``make signoff`` of ec6fc12 run on other machines failed the top's sign-off on slew (36 pins over
        at SS, worst 0.580 ns), setup (-21.7 ps at SS) and the record; rebuilt again at ec6fc12 through the
-       top's global route with the same results; a third ECO added, tried on the bank only; top route,
-       ECOs, final stage, sign-off and own checks not yet run here
+       top's global route with the same results; a third ECO added, tried on the bank only; the route
+       repeated (0 violations, 22 passes, 395,800 vias) and the first ECO too at a772156, without buffer
+       removal in the ECOs' setup repairs; the setup miss traced to two hold buffers of the second ECO's
+       hold repair; the slow net's cause not found; second and third ECOs, final stage, sign-off and
+       own checks not yet run here
      - +67.2 (global route estimate); -71.6 on the route's extraction; -17.9 on the first ECO's;
-       -21.7 in the sign-off of ec6fc12 run elsewhere
+       -21.7 in the sign-off of ec6fc12 run elsewhere; the failing path +205.2 on the route's extraction
      - -82.8 (route's extraction)
      - -3.6 (route's extraction); -7.2 (first ECO's)
      - 0

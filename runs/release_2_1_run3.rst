@@ -322,16 +322,6 @@ the earlier run on a machine of this kind took 4 h 02 min 51 s for the same rout
 this working session had left. The route, both ECOs, the final stage, the top's sign-off and the own
 checks of the top together need about 7 h here.
 
-Where the run stands
---------------------
-
-Nothing of the top of this run is signed off. The build folder of 31 December holds the bank's stages,
-views and sign-off and the top's stages through global route, each as before (section "Sign-off of
-ec6fc12 and a third ECO" below). The next part starts from the top's detailed route (``make
-top-route``), then ``make top-eco``, ``make top-eco2``, the new ``make top-eco3`` and ``make top-final``,
-the top's sign-off (``make signoff-top TOP_SIGNOFF_ARGS=--record``), the project's own checks on both
-final databases and the hand-off views. On this machine kind the route alone takes about 4 h.
-
 Sign-off of ec6fc12 and a third ECO
 -----------------------------------
 
@@ -405,3 +395,94 @@ guard-eco3_report guard-eco3_guides`` runs them on a routed top).
 The third ECO has not run on the top. Whether its slew repair and its setup repair by sizing clear the
 items above is open until the top's route and both ECOs are built again; the setup miss on
 ``flush_age[11]`` may need more than sizing if its cause is a wire that an ECO joined.
+
+Third rebuild: the route and the cause of the slew and setup misses
+--------------------------------------------------------------------
+
+The build folder of 31 December survived on the same machine (15 cores at 2.00 GHz), and the run went on
+from the top's detailed route at 763591e, and from the first ECO at a772156 (times of 31 December and 1
+January). The route repeated the earlier builds' route exactly:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Stage
+     - Ended
+     - Result
+   * - top detailed route (12 threads)
+     - 00:33:51
+     - 0 violations after the same 22 passes (23130, 7231, 6436, 1524, 812, 571, 298, 244, 159, 120, 77,
+       33, 33, 6, 6, 5, 5, 5, 5, 3, 3, 0), 395,800 vias, in 4 h 06 min 44 s; ``route.odb``
+       13ba86cff3dc1f5a2122210c5a6928bd
+   * - top first ECO (12 threads)
+     - 01:51:24
+     - the same repair as before (setup -71.6 ps and hold -3.6 ps before it, 1 clock buffer stepped up,
+       1 hold buffer, 94 cells resized, 21 pin swaps, 2 clones, setup +5.0 ps on its estimate; 107 new or
+       resized cells, 307 nets), now with buffer removal skipped; routed in its first attempt with the
+       same counts (1672, 587, 551, 16, 0), the router's part in 1 h 07 min 42 s; the stage took 1 h 17 min
+       33 s; ``eco.odb`` 4a26c1746798a02363223ded8a8f9516
+
+Read on the route's own extraction at SS (``5_4_eco_in.spef``, the first ECO's input), the two pins that
+sign-off named read 205.4 ps, under the 320 ps limit: ``place8059`` (BUFx3 at x = 169.8 um) drives them
+over 98.3 um, behind a chain of three repair buffers from insert skid 1's ``head_age[0]`` register
+(``place8060``, BUFx2 at x = 76.2 um; ``wire11123``, BUFx12f at x = 121.7 um; ``place8059``). The failing
+setup path, ``flush_age[11]`` to ``u_merge.vio_valid``, read +205.2 ps there, through the port's buffer
+``input13`` (BUFx2, fanout 10) and the repair buffer ``place9344`` (BUFx6f, fanout 9). So both items were
+lost after the route, in the ECOs, their routes or the final stage, and not in the route itself.
+
+The ECOs' setup repairs allowed the resizer's buffer removal (``UnbufferMove``, the first move of their
+sequence). In the resizer's source (``UnbufferMove.cc`` of OpenROAD's public repository) that move checks
+fanout, capacitance and its estimate of slack, and leaves a slew check as a to-do. A probe on the bank's
+routed database, timed from its extraction as the ECOs time the top, removed the five buffers whose two
+nets span the most (``remove_buffers``, which joins nets as the move does) and read their former loads
+again::
+
+   probe: place2030 (span 207.523 um): its loads' worst slew 188.9 ps before, 131.9 ps after its removal as timed there, 324.2 ps on a placement estimate
+   probe: u_entries/place2027 (span 191.267 um): its loads' worst slew 156.8 ps before, 131.9 ps after its removal as timed there, 463.9 ps on a placement estimate
+   probe: u_entries/place2024 (span 190.39 um): its loads' worst slew 177.1 ps before, 131.9 ps after its removal as timed there, 421.7 ps on a placement estimate
+   probe: u_entries/place2023 (span 184.671 um): its loads' worst slew 145.1 ps before, 131.9 ps after its removal as timed there, 404.5 ps on a placement estimate
+   probe: u_entries/place2053 (span 183.248 um): its loads' worst slew 166.9 ps before, 78.3 ps after its removal as timed there, 201.3 ps on a placement estimate
+
+A joined net keeps only the extraction of its surviving part, so a repair that removes a buffer there
+takes the buffer's delay as gain and cannot see the slew of the joined wire. Both ECOs' setup repairs
+now skip buffer removal (``-skip_buffer_removal``, commit a772156), as the third ECO's did from its start.
+On this route that changes nothing: the first ECO's repair as committed at 763591e, run in a work area of
+its own on the same route and extraction, removed no buffer and gave the same figures (94 resized, 21
+pin swaps, 2 clones, 107 new or resized cells), and so did the stage with removal skipped.
+
+The second ECO's repair as committed at 763591e was then run in a work area of its own on the first ECO's
+result, with its own extraction and an empty list of bank input drivers (the stage's list of this layout
+gave no repeater before). It repeated the earlier builds' figures (setup -17.9 ps and hold -7.2 ps before
+it, 4 cells resized and 2 pin swaps, setup +26.1 ps, then +15.2 ps and hold +8.0 ps after the hold
+repair, 88 new or resized cells); its setup repair removed no buffer either. Against the first ECO's
+database it removed 0 cells, resized 3 and added 85, all hold buffers ``HB4xp67_ASAP7_75t_R`` along the
+spine (``hold14745`` to ``hold14838`` among them). Two lie on the setup path that sign-off of ec6fc12
+failed, timed on the first ECO's extraction with the new nets unextracted::
+
+   input13/Y (BUFx2_ASAP7_75t_L)           fanout 4, 78.8 ps slew
+   hold14838/Y (HB4xp67_ASAP7_75t_R)       134.0 ps
+   place9344/Y (BUFx6f_ASAP7_75t_SL)       28.0 ps, then the comparator's five gates as on the route
+   hold14766/Y (HB4xp67_ASAP7_75t_R)       86.3 ps, at u_merge.vio_valid$_SDFF_PN0_/D
+   slack -1.8 ps (VIOLATED) at SS
+
+So the setup miss of ec6fc12 comes from the second ECO's hold repair, which put 220 ps of hold buffers on
+a path that had +205.2 ps at SS, and whose new nets no stage timed after their route. That repair's own
+report gave setup +15.2 ps after it, which this probe does not repeat; the difference was not traced.
+``HB4xp67_ASAP7_75t_R`` matches the flow's dont-use pattern ``*xp*_ASAP7*``; why the hold repair used it
+was not checked.
+
+The slow pins' net (``net8058``, ``place8059`` to ``_23366_`` and ``_23965_``) is the same in the second
+ECO's placed database as on the route, with the same driver and loads, and read 205.2 ps on the first
+ECO's extraction. So its 580 ps in the sign-off of ec6fc12 comes from the second ECO's route of it, the
+final stage, or sign-off's own extraction; none of these was read here. Neither miss is mended yet.
+
+Where the run stands
+--------------------
+
+Nothing of the top of this run is signed off. The build folder holds the bank's stages, views and
+sign-off, and the top's stages through the first ECO, at a772156. The next part starts from ``make
+top-eco2``; then ``make top-eco3`` and ``make top-final``, the top's sign-off (``make signoff-top
+TOP_SIGNOFF_ARGS=--record``), the project's own checks on both final databases and the hand-off views.
+The setup miss above needs a mend of the second ECO's hold repair before that run can pass, and the
+slow net needs reading on the second ECO's route.

@@ -9,115 +9,75 @@ and a register port with mode bits and event counters. Each bank keeps its load 
 
 ![ldq_top after routing (release 2.0, the same database as top route 7 after its second ECO; runs/release_2_0)](runs/ldq_top_final.png)
 
-**Release 2.0 is commit 525a836, and it is the signed-off release.** Its `make signoff`, run
-in one go in a fresh clone from an empty `build/`, rebuilt both levels from RTL to GDS and ended in
-SIGNOFF PASS at `ldq_bank` (30 checks) and at `ldq_top` (30 checks), with every one of the project's own
-checks passing and the hand-off views written, in 5 h 18 min 37 s (runs/release_2_0). On the machine
-that built top route 7 (runs/top_eco_5) it rebuilt route 7's databases exactly, so the figures below hold
-for both, and a later machine repeats its global route. They hold on that machine only: on another
-machine of the same kind the bank rebuilt exactly but the top did not, from its synthesis database on,
-and it signed off with +21.4 ps of setup at SS, +7.2 ps of hold at FF and +4.7 ps of flat setup
-(runs/rebuild_2_0). Release 1.0 (commit 328e1f8) was signed off at the bank only;
-its top failed on hold at FF, slew, the clock tree's slew and port skew, and IR drop (runs/release_1_0,
-Release notes).
+**Release 2.0 is commit 525a836, and it is the signed-off release.** Its `make signoff`, run in a fresh
+clone from an empty `build/`, rebuilt both levels from RTL to GDS and ended in SIGNOFF PASS at `ldq_bank`
+(30 checks) and at `ldq_top` (30 checks), with every one of the project's own checks passing and the
+hand-off views written, in 5 h 18 min 37 s (runs/release_2_0). Another machine of the same kind rebuilt
+its bank exactly but not its top, from the top's synthesis database on; that top signed off with +21.4 ps
+of setup at SS, +7.2 ps of hold at FF and +4.7 ps of flat setup (runs/rebuild_2_0). Release 1.0 (commit
+328e1f8) was signed off at the bank only (runs/release_1_0, Release notes).
 
-**Release 2.0's register port has two defects at a core reset, both mended in the present RTL.** An
-access that the `clk` side served just before `rst_n` is first sampled low may still raise `rp_ack` at the
-first or second `rp_clk` edge of the core reset (Specification, Ordering rules, rule 4). In release 2.0
-the core reset had already cleared the register that `rp_rdata` takes on that edge, so an ID read
-returned 0; that register now loads only on an access and has no reset (commit 7dceecd). And the core
-reset cleared the acknowledge level, the only record that a held request had been served, so a request
-still held when the reset ended was served a second time, and a host that had already raised its next
-access could take that second acknowledge for it. The front end now withholds a held request from the
-`clk` side once its `rp_ack` has risen and fallen, until the host lowers `rp_req` (commit 8b8c4a4). The
-top bench's run `reset_regport` sweeps both cases and fails on release 2.0's RTL. The bank's RTL is
-unchanged, so the top is laid out again from its synthesis (runs/release_2_1_run3). The previous run of
-the first mend took the top to GDS and failed sign-off on port skew of `clk`, 229 ps at SS against
-62.5 ps, on the snoop queue slots' registers (runs/release_2_1_run2). Each slot's clock gate drove two
-clusters of registers 195 um apart through one gated net. The tree stage now copies such a gate, so that
-each cluster has its own (commit 61315a8), and on the new placement its tree leaves no register more than
-62.5 ps from the mean at the placement estimate. Its global route ended without overflow and with
-timing met at the repair's margins, and its detailed route ended without violations. On the route's
-extraction setup read -71.6 ps at SS, on a clock gate's enable that crosses the spine three times, and
-the first ECO's setup repair stopped with a tool error (RSZ-0074) in rebuffering. It now repairs without
-rebuffering, which reached +5.0 ps on that database (commit 87c4545). That ECO then routed without
-violations, in its third attempt after two stops with DRT-1231; on its own extraction setup read -17.9 ps
-at SS on the same gate, which the second ECO's repair took to +15.2 ps on its estimate (hold +8.0 ps)
-before its route. That run's build folder was lost with its machine. Rebuilt from an empty folder at
-3375b52 on a new machine, every stage repeated its result, the bank's sign-off ended in SIGNOFF PASS
-(30 checks) with the figures below, and the first ECO's route, which now removes the two stopping nets'
-wires from its first attempt, routed without violations in one attempt. The second ECO then routed
-without violations in one attempt, and the final stage wrote its GDS. That build folder was lost with
-its machine as well. A `make signoff` of ec6fc12 from an empty build folder, run on two other machines,
-took the top through both ECOs and the final stage, and the top's sign-off failed (runs/release_2_1_run3,
-section "Sign-off of ec6fc12 and a third ECO"): slew at SS on 36 pins (worst 0.580 ns at `_23366_/A1`
-against 0.32 ns; 21 pins at TT and FF, and three more electrical items), setup at SS -21.7 ps
-(`flush_age[11]` to `u_merge.vio_valid`, 11 endpoints), and the record, whose figures are release 2.0's
-(18,524 synthesised cells against 17,636, cell area 3,246.5 against 3,075.9 um², setup). Rebuilt here
-from an empty folder at ec6fc12, the bank (SIGNOFF PASS) and the top through global route repeated every
-earlier result; on that global route the slow pins' net read 113.6 ps and the failing setup path
-+165.3 ps, so both were lost after it. No stage timed the second ECO's route, so a third ECO stage
-(`make top-eco3`) now checks the extraction of the last route for slew, capacitance, setup and hold and
-repairs what misses, in up to two rounds of repair and route. It has been tried on the bank's routed
-database only. The top's detailed route, the three ECOs, the final stage, the top's sign-off and the
-project's own checks of the top are still to run for this RTL. No layout of the present top RTL is
-signed off yet, and the last signed-off layout is release 2.0 at 525a836, which carries both defects.
+**Release 2.0's register port has two defects at a core reset, both mended in the present RTL, whose
+layout is not signed off.** An access that the `clk` side served just before `rst_n` is first sampled low
+may still raise `rp_ack` at the first or second `rp_clk` edge of the core reset (Specification, Ordering
+rules, rule 4). In release 2.0 the core reset had already cleared the register that `rp_rdata` takes on
+that edge, so an ID read returned 0; that register now loads only on an access and has no reset (commit
+7dceecd). And the core reset cleared the acknowledge level, the only record that a held request had been
+served, so a request still held when the reset ended was served a second time, and a host that had
+already raised its next access could take that second acknowledge for it. The front end now withholds a
+held request from the `clk` side once its `rp_ack` has risen and fallen, until the host lowers `rp_req`
+(commit 8b8c4a4). The top bench's run `reset_regport` sweeps both cases and fails on release 2.0's RTL.
+The bank's RTL is unchanged.
 
-**Since release 2.0 the bank's views time each input on the edge that the top gives it** (commit cddea39,
-runs/top_route_8). Release 2.0's views took every input's setup and hold check at an ideal edge, so a slow
-edge at a bank input cost setup that only flat timing saw, and the second ECO patched that pin by pin.
-The views now hold each check as a table over the input transition, from 5 to 160 ps, and give every data
-input a transition limit, which the top's repair holds and sign-off's electrical check judges. The top's
-hand-off Liberty now drives its data inputs from the constraints' `BUFx2_ASAP7_75t_L`. A new own check,
-`make views-flat`, compares the slack through the views with flat timing at each of the 1,344 bank
-inputs. It failed the first tabled views, on which top route 8 was built, by up to 21.2 ps in setup at
-SS and 14.8 ps in hold at FF: `write_timing_model` leaves the bank's 5% derates out of its check values,
-and the views took an ideal edge at the bank's `clk`. The views now take every check value from the
-timer with the bank's derates, checked against the models without them, as a table over both the data
-input's and the clock's transition (0 to 60 ps at `clk`). On route 8's layout after its first ECO those
-views read at most 2.4 ps above flat timing in setup at SS and 1.3 ps in hold at FF, within the check's
-5 ps. Top route 8 reached its first ECO with no bank input over 150 ps (295 ps in the release 2.0 tree at
-global route), flat setup +9.1 ps at SS, and seven top scan paths up to 6.6 ps short of hold at FF for
-the second ECO to repair (runs/top_route_8). Release 2.1 is not made yet. Its `make signoff`, started
-from an empty `build/` on these views, built both levels to GDS and was stopped during the top's sign-off
-at the end of a working session (runs/release_2_1). The bank signed off (SIGNOFF PASS, 30 checks), the
-top's route and both ECOs routed to 0 violations, and no bank input is over 150 ps (worst 142.2 ps at SS
-on the route's extraction). The top's sign-off failed its clocks check on port skew at SS, 72.0 ps
-against 62.5 ps on 21 of 1,255 port registers (49.0 ps in release 2.0). Two causes were found: the tree
-stage balanced the free registers as one group, which left 92 ps of spread inside their subtree (port
-registers from 24 ps before to 68 ps after the port registers' mean at SS on the route), and the first
-ECO's global route took the two nets of a stepped-up tree buffer off the clock layers onto M2 and M3,
-which made ten leaves 18 ps later. The tree stage now pads the free registers net by net (commit
-d0405a3), and each ECO's detailed route takes its changed inner clock nets' guides from a global route on
-the clock's layers (commits f4ed623, 1d1ffd3). The same command then went on in the same clone and build
-folder from the top's tree stage, and the top's sign-off passed: SIGNOFF PASS at `ldq_top` (30 checks),
-port skew 53.4 ps, setup +27.2 ps at SS and hold +8.0 ps at FF, flat timing and `make views-flat`
-passing (views at most 2.4 ps above flat timing in setup at SS and 1.3 ps in hold at FF). One own check
-failed, so release 2.1 is still not made: `make top-clock-report` reads 11 tree pins over 60 ps at SS
-(worst 113.7 ps) and 8 at TT, all on the one net whose driver the first ECO stepped up and then routed
-again over twice its length (232 um against 114 um). On the route that net had 9 pins over 60 ps at SS
-(worst 65.8 ps) and none at TT. Moving that step before the detailed route is the next change.
+**The layout of the present RTL** (runs/release_2_1_run3). The bank's layout, whose inputs are unchanged at this commit, signed off
+when rebuilt at ec6fc12: SIGNOFF PASS, 30 checks, setup +46.2 ps at SS, hold +5.3 ps, with its own checks passing. The top's only layout
+that reached sign-off, a `make signoff` of ec6fc12 from an empty build folder run on two other machines,
+failed it on these items:
 
-Since release 1.0, the flow builds the top's clock tree anew, gives the top a grid sized for the banks' current,
-and repairs the routed top by two scripted ECO stages (top route 7, runs/top_ir_1 and runs/top_eco_5; the
-earlier route 6 in runs/top_route_6 and runs/top_eco_2 to runs/top_eco_4). The tree builder lays the branch
-points of every subtree along the spine across the wrong axis, so the tree stage keeps its topology and
-places it again by the clock pins that it serves, with repeaters on far loads and each group of registers
-padded to the latest. The banks draw 420 of the block's 428 mW along their M5 pin straps; with the current
-drawn so, the project's IR check read 2.9% and 3.5% on the earlier grid, as much as sign-off's 3.1% and
-2.8%, so the IR row had wrongly stood as a fault of the analysis. The grid now has M6 straps every 4.32 um
-over the banks, which leave no bank strap's end more than 4.1 um from one of its net, and an M8 and M9 mesh
-three times as dense. The first ECO mends clock pin slew, hold and setup through the views. The second
-takes from flat timing at SS the bank inputs within 40 ps of setup: it puts a repeater on those nets whose
-bank inputs are over 150 ps, gives every other such input an output delay that makes its slack read its
-flat slack, and repairs setup at 25 ps of margin and hold at 8 ps. Both route only their changed nets
-around the wires that they keep.
+| Sign-off item of `ldq_top` | Limit | Read in the `make signoff` of ec6fc12 |
+| --- | --- | --- |
+| electrical, slew, `func` at SS | 0.32 ns | 36 pins over, worst 0.5798 ns at `_23366_/A1` and `_23965_/A1` |
+| electrical, slew, `func` at TT and FF | 0.32 ns | 21 pins over at each, worst 0.5393 ns (TT) and 0.5185 ns (FF) |
+| electrical, three further items | | failed; not named in the lines reported |
+| slack, setup, `func` at SS | at least 0 | -0.021661 ns, `flush_age[11]` to `u_merge.vio_valid$_SDFF_PN0_/D`; 11 of 5,065 endpoints, 0.07025 ns in all |
+| record, `synth_cells` | within 353 of the record | 18,524 against 17,636 |
+| record, `cell_area_um2` | within 61.5 of the record | 3,246.5 against 3,075.9 |
+| record, `setup_slack_ns` | within 0.025 of the record | -0.021661 against 0.027182 |
 
-The top's sign-off reads setup +7.1 ps at SS, hold +6.9 ps at FF and IR drop 1.18% (VDD) and 1.21% (VSS)
-against its 1.5% share. The project's own checks pass on both final databases: flat timing at SS and FF
-(setup +7.1 ps at SS, hold +6.1 ps at FF), the clock report at every corner, scan shift through all 40
-chains, four-state reset simulation, floorplan, SLVT share, macros and IR at the worst point of the
-banks' straps (0.75% and 0.74%).
+The record holds release 2.0's figures and is renewed only from a sign-off of this RTL's layout that
+passes. On a rebuild of that layout here, neither miss is in the route: on the
+route's own extraction the two slow pins read 205.4 ps and the failing setup path +205.2 ps. The setup
+miss comes from the second ECO's hold repair. Run again on the first ECO's result, that repair adds 85
+hold buffers (`HB4xp67_ASAP7_75t_R`), two of them on this path: one between the port's buffer and the
+repair buffer after it (134.0 ps at SS) and one at the register's D pin (86.3 ps), which
+leave the path at -1.8 ps at SS before their wires are routed. The cause of the slew miss is not
+established: the slow pins' net keeps its driver and loads through both ECOs' repairs and read 205.2 ps
+on the first ECO's extraction, so it is lost in the second ECO's route, the final stage or sign-off's
+extraction, which have not been read. Neither ECO's setup repair removed a buffer on this route; both now
+skip buffer removal (commit a772156), since the resizer times a net that it joins on the extraction of
+its surviving part alone. Neither miss is mended yet.
+
+**Where the run of the mends stands** (runs/release_2_1_run3). On the flow of commit a772156, whose
+route inputs are those of ec6fc12, the top's detailed route ended without violations, with the same 22 passes and 395,800 vias as every earlier build (4 h
+07 min on this machine), and the first ECO made the same repair as before and routed without violations
+in its first attempt. The second and third ECOs, the final stage, the top's sign-off, the top's own
+checks and the hand-off views are still to run.
+
+**The flow.** The tree stage keeps the tree builder's topology and places it again by the clock pins
+that it serves, with repeaters on far loads and each group of registers padded to the latest, the free
+registers net by net (commit d0405a3); a clock gate whose registers fall into two clusters more than
+50 um apart is copied for the smaller one (commit 61315a8). The banks draw 420 of the block's 428 mW
+along their M5 pin straps, so the grid has M6 straps every 4.32 um over the banks and an M8 and M9 mesh
+(runs/top_ir_1). The bank's views hold each input's setup and hold check as a table over the data
+input's transition (5 to 160 ps) and the clock's at `clk` (0 to 60 ps), with the bank's derates, and give
+every data input a transition limit of 150 ps (commit cddea39, runs/top_route_8). Three scripted ECO
+stages repair the routed top on its own extraction, and each routes only its changed nets around the
+wires that it keeps: the first mends clock pin slew, hold and setup; the second puts repeaters on bank
+inputs that flat timing lists and repairs setup at 25 ps of margin and hold at 8 ps; the third checks
+slew, capacitance, setup and hold on the last route's extraction and repairs what misses. Their setup
+repairs size cells, swap Vt and pins, and the first also clones gates; none buffers a net or removes a
+buffer, since the session would time the new or joined wire without its parasitics (commits 87c4545 and
+a772156). Their hold repairs insert buffers, whose new nets they time without parasitics too.
 
 **RTL freeze: commit 8cecca1.** The bank's RTL has not changed since then. The top's has changed twice,
 for the register port's read data and its held request above (commits 7dceecd and 8b8c4a4, each on a
@@ -126,6 +86,9 @@ reason from a report, a review finding or a failing test, and `make ci` runs sig
 at both levels.
 
 ## Targets and results
+
+The top's figures are release 2.0's, the signed-off layout; the bank's layout is the same at release 2.0
+and at this commit. The present RTL's top misses the sign-off items listed above.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -164,39 +127,25 @@ at both levels.
 
 ## Open items and known weaknesses
 
-- The top of the present RTL misses sign-off in the only run of it that reached sign-off, a `make
-  signoff` of ec6fc12 made on other machines: slew at SS on 36 pins, worst 0.580 ns at `_23366_/A1` and
-  `_23965_/A1` against 0.32 ns (21 pins at TT, worst 0.539 ns, and at FF, 0.519 ns; three further
-  electrical items failed, not named in its lines); setup at SS -21.7 ps from `flush_age[11]` to
-  `u_merge.vio_valid`, 11 of 5,065 endpoints missing by 70.3 ps in all; and the record, which holds
-  release 2.0's figures: 18,524 synthesised cells against 17,636, cell area 3,246.5 against 3,075.9 um²
-  and setup -0.0217 against +0.0272 ns. The record is renewed only from a sign-off of this RTL's layout
-  that passes. The causes of the slew and setup misses were not established: both were far better at
-  global route (113.6 ps and +165.3 ps), the failing database was not read here, and each ECO's setup
-  repair may remove buffers, whose joined nets it times without parasitics. The third ECO, which is to
-  repair them, has not run on the top (runs/release_2_1_run3). Its setup repair only sizes, so a setup
-  miss caused by a long joined wire may outlast it.
+- The top of the present RTL is not signed off: the only layout of it that reached sign-off missed the
+  items in the table above, and the run of it that carries the mended ECOs has reached the
+  first ECO (runs/release_2_1_run3). The setup miss comes from the second ECO's hold repair, and the
+  cause of the slew miss is not established; neither is mended.
+- On the slower machine kind that builds it now (15 cores at 2.00 GHz) the top's detailed route alone
+  takes 4 h 07 min, and the route, the three ECOs, the final stage, the top's sign-off and the own checks
+  together more than a working session, so the run is made in parts through the stages' stamps and needs
+  its build folder kept between sessions. Release 2.0's whole `make signoff` took 5 h 18 min 37 s on a
+  faster machine (runs/release_2_0).
 - The first and second ECO scripts end their "nothing to repair" branches with a bare `return`, which is
-  an error in openroad's main script (seen in the third ECO's trial, which now exits instead). No stage
-  run has taken either branch, since every route has needed repair; one guard case took the first ECO's
-  once and stopped, which was then put down to its inputs (runs/guards_1). If a stage takes it, the stage
-  fails. The scripts were left unchanged so that their stages' results stay those of the runs above.
-
-- Release 2.0 has the register port defects above. The present RTL is mended and its layout is not
-  signed off. The second release 2.1 run (of the first mend alone) took the top to GDS at 0d6c766 and
-  failed sign-off's port skew of `clk` (229 ps at SS); its scan shift check's failure was the check's own
-  limit of 50 buffers on a scan enable's path, since lifted (runs/release_2_1_run2). The third run, of
-  both mends, rebuilt again at 24d21e5 from an empty build folder, has the bank signed off with its own
-  checks passing and the top through its global route; the top's detailed route, both ECOs, final
-  stage, sign-off and own checks are still to run. On this machine they take about 7 h, more than a
-  working session leaves, so the run is made in parts through its stamps and needs its build folder
-  kept between sessions (runs/release_2_1_run3).
-- In the third release 2.1 run the enable of snoop queue slot 1's clock gate is the worst setup path
-  after every route: its logic is split between the slot's two register clusters, so the path crosses
-  the congested spine three times at y = 62 to 64 um. The global route's estimate read it 139 ps better
-  than the route's extraction, and the first ECO's estimate 22.9 ps better than its own extraction. The
-  second ECO repairs setup by sizing alone. A placement that keeps that logic with its gate would cure
-  it, and needs a new layout from placement (runs/release_2_1_run3).
+  an error in openroad's main script; the third ECO exits there instead. No stage run has taken either
+  branch, since every route has needed repair, and one guard case that took the first ECO's stopped
+  (runs/guards_1). If a stage takes it, the stage fails.
+- The enable of snoop queue slot 1's clock gate is the worst setup path after every route of the present
+  placement: its logic is split between the slot's two register clusters, so the path crosses the
+  congested spine three times at y = 62 to 64 um. The global route's estimate read it 139 ps better than
+  the route's extraction, and the first ECO's estimate 22.9 ps better than its own extraction. The ECOs
+  repair it by sizing alone. A placement that keeps that logic with its gate would cure it, and needs a
+  new layout from placement (runs/release_2_1_run3).
 - The register port's read data register has no reset, so after `rp_rst_n` and before the first access
   `rp_rdata` holds an unknown value while `rp_ack` is low. Only data while `rp_ack` is high is promised,
   and the four-state reset simulation checks `rp_rdata` only then. A MODE write acknowledged during a
@@ -212,95 +161,44 @@ at both levels.
   2.1 run's final database with its SPEF, it reaches the furthest scan enable 2.15 ns after the port.
   The integration notes ask for `scan_en` to settle before the clocks run in the new mode, which covers
   it, but a tree would cut that delay and the skew among the scan enables.
-- No sign-off item is open at either level of release 2.0, so `signoff/pending` is not kept. The first
-  part of the run that is to make release 2.1 failed port skew at the top (72.0 ps against 62.5 ps at SS,
-  21 port registers late on the `clk` tree, worst `u_merge.rej_out_age[8]`); its causes and fixes are in
-  runs/release_2_1. Its second part, after the fixes, ended in SIGNOFF PASS at both levels, but the
-  project's clock report fails at the top: 11 tree pins over 60 ps at SS (worst 113.7 ps at
-  `clkpad_pad1_1179986/A`), 8 at TT and 8 at FF, all on `clknet_2_3__leaf_clk_spine_regs`, which the
-  first ECO's clock step-up left at 232 um where the route had it at 114 um. The ECO judges clock pins
-  on the route's extraction and cannot see what its own route of a clock net does. `make signoff` from an empty `build/` took 5 h 18 min 37 s on this machine for
-  release 2.0, with other work beside it for its first hour and a half (runs/release_2_0); the top's
-  detailed route and two ECO stages are 3 h 04 min of it. Release 2.1's run takes about 6 h 45 min, more
-  than a working session leaves, so it is made in parts through its stamps.
 - The tree stage's estimate takes the clock wires on M5, and the routed ones run largely on M2 to M4 with
   a via stack at each pin. One branch net of ten leaf buffers read 57.7 ps there and 99.2 ps at SS after
-  extraction, and only the ECO brought it under the limit. Route 5 and the repair of the built tree that
-  did not converge are in runs/top_route_5.
-- Both ECO stages repair inside an incremental global route. On this machine's OpenROAD (26Q2) the first
+  extraction, and only the ECO brought it under the limit (runs/top_route_5).
+- The ECO stages repair inside an incremental global route. On this machine's OpenROAD (26Q2) the first
   cell that setup repair resized on a routed database crashed the router's database callback (signal 11
   in `grt::GlobalRouter::addDirtyNet`); the incremental route avoids it, and its congestion is allowed,
   since it serves only the repair's estimates of the changed nets (runs/release_2_1).
-- Both ECO stages route only their changed nets around the wires that they keep (55 and 56 min in route 7,
-  against 1 h 28 min and 1 h 05 min for the full routes of route 6). The detailed router stops with
-  DRT-1231 (a pin without an access point) on a few nets that the ECO did not touch, and the stage routes
-  again with those nets' wires removed: the first ECO stopped once (on a scan input), the second twice (a
-  scan enable and a scan input), each attempt that stopped costing 3 to 22 min. In the third release 2.1 run the first ECO's route
-  stopped twice, each time in its third pass, on a flop's data input and on a scan enable, and the two
-  attempts cost 2 h 10 min (runs/release_2_1_run3); that ECO's route now removes those two nets' wires
-  from its first attempt (`flow/top/eco_free_pins.txt`), a list that holds for this layout alone. The same two scan inputs
-  stopped the router on the placements of both route 6 and route 7; why their pins lose their access
-  points was not found (runs/top_eco_5). No cell beside the three pins that stopped route 7's ECOs was
-  added, resized or moved by the ECO, so new cells beside them do not explain it (runs/guards_1).
-- Setup at SS has 7.1 ps to spare and hold at FF 6.9 ps. The first ECO's route moved setup at SS from the
-  +7.6 ps that its session read before repair to -26.8 ps, and the second ECO's repair took it to +27.6 ps
-  before its own route and +7.1 ps after (runs/top_eco_5).
+- The detailed router of the ECO stages stops with DRT-1231 (a pin without an access point) on a few nets
+  whose wires the ECO kept, and the stage routes again with those nets' wires removed, each stopped
+  attempt costing 3 min to over an hour. The first ECO's route removes the wires of the two nets that
+  stopped it in the third release 2.1 run from its first attempt (`flow/top/eco_free_pins.txt`), a list
+  that holds for this layout alone. Why those pins lose their access points was not found; no cell beside
+  them was added, resized or moved by the ECO (runs/top_eco_5, runs/guards_1, runs/release_2_1_run3).
+- In release 2.0 setup at SS has 7.1 ps to spare and hold at FF 6.9 ps. Its first ECO's route moved setup
+  at SS from +7.6 ps before repair to -26.8 ps, and its second ECO's repair took it to +27.6 ps before its
+  own route and +7.1 ps after (runs/top_eco_5).
 - The project's IR check draws each bank's 52.5 mW along the bank's M5 pin straps by current sinks every
-  1.08 um, in proportion to each strap's length, and leaves out the bank's rails below the straps. Until
-  route 7 it took the straps as ideal, which hid the drop along them and read 1.07% and 1.14% where the
-  drop to the straps' ends was 2.9% and 3.5% (runs/top_ir_1). At the top's own cells it uses default
-  activity (0.91% and 0.92% in route 7) and does not judge them; sign-off judges the whole grid.
+  1.08 um, in proportion to each strap's length, and leaves out the bank's rails below the straps. At the
+  top's own cells it uses default activity (0.91% and 0.92% in route 7) and does not judge them;
+  sign-off judges the whole grid (runs/top_ir_1).
 - The bank's sign-off counts 45.1 mW of its 52.5 mW in its eight register files: the limits add 1.2 mW
   to each macro's Liberty power, where the requirements take 1.2 mW a macro for IR analysis. The top's IR
   drop is thus taken at the higher power.
-- Signal nets are held to 24 loads after the tree since route 5, which cleared the 149 pins over the slew
-  limit of route 4; sign-off's electrical check passes in route 6.
-- Each bank's own multiplexers were held beside their banks in one trial and made the wiring worse
-  (runs/top_route_4), so the placer keeps them between the ports and the banks.
-- The bank's views hold each input's setup and hold check as a table over the data input's transition
-  (5 to 160 ps) and the clock's transition at `clk` (0 to 60 ps). `write_timing_model` writes single
-  values at one edge and leaves the bank's own 5% derates out, so the flow writes one model per data
-  transition and takes every check value from the timer's slacks with the derates
-  (`flow/bank/view_checks.tcl`); the join refuses them unless the values without derates at an ideal
-  clock edge equal the models' within 0.05 ps. `make views-flat` on top route 8 after its first ECO,
-  views minus flat slack (ps):
-
-  | Views | SS setup | FF hold | Over 5 ps |
-  | --- | --- | --- | --- |
-  | data transition tables (route 8 was built on these) | +5.9 to +21.2 | +10.3 to +14.8 | all |
-  | and the bank's derates | -8.1 to -4.7 | +2.5 to +6.4 | 385 in hold |
-  | and the clock transition at `clk` | +0.2 to +2.4 | -0.6 to +1.3 | none |
-
-  On an estimated top of the release 2.0 tree, release 2.0's views read up to 64.4 ps above flat in setup
-  at SS. The clock's transition matters because the top's tree gives the banks' `clk` 13.6 ps at FF at
-  banks 1, 2, 5 and 6 and 27 to 29 ps at banks 0, 3, 4 and 7. The views' output arcs are still taken at
-  an ideal clock edge, and `make views-flat` does not judge them. The second ECO no longer gives bank
-  inputs output delays calibrated to their flat slack. In the release 2.1 run flat setup after the
-  first ECO was +41.5 ps at SS, so no bank input was within the 40 ps that the second ECO looks at
-  (runs/release_2_1).
-- The transition limits of top route 8's views were 150 ps at SS, 130 ps at TT and 110 ps at FF. At global
-  route a pin at the end of a long wire kept 0.97 of its SS edge at FF (101.6 ps), which the repair left
-  over 80% of the FF limit, so the limits are now 150 ps at every corner (Specification, section Input
-  transition at the bank). The views also gave the supply pins a limit, which no timer reads.
-- A rebuild of release 2.0 on another machine of the same kind differed from this machine's in the top's
-  synthesis database, which was not explained (runs/rebuild_2_0). The top's global-route database also
-  differs between two runs here at 6 threads, in the order of stored pins only, so `make stage-checksums`
-  gives each database's DEF checksum as well.
+- The bank's views take their output arcs at an ideal clock edge, and `make views-flat` does not judge
+  them. On top route 8 after its first ECO the views' checks read at most 2.4 ps above flat timing in
+  setup at SS and 1.3 ps in hold at FF (runs/top_route_8). The views give the supply pins a transition
+  limit too, which no timer reads.
+- A rebuild of release 2.0 on another machine of the same kind differed from the first machine's in the
+  top's synthesis database, which was not explained (runs/rebuild_2_0). The top's global-route database
+  also differs between two runs at 6 threads, in the order of stored pins only, so `make
+  stage-checksums` gives each database's DEF checksum as well.
 - Every guard of the ECO stages, of flat timing's list of bank inputs and of the IR check's spread model
-  has been seen failing on a planted fault: FLW-0942 (runs/top_eco_4), FLW-0994 to FLW-0997 and both
-  failures of the route loop (runs/top_eco_5), and FLW-0946, 0947, 0991, 0992, 0993, flat timing's two
-  guards and the IR check's three (runs/guards_1, `make guards-top guards-flat guards-ir` on a routed
-  top; not part of CI). After the ECO stages moved their repair into an incremental global route, the
-  cases of FLW-0991, 0992, 0993 and 0946 were run again on top route 8's databases and pass
-  (runs/release_2_1); FLW-0947's case was not. FLW-0949 and FLW-0950 went with the second ECO's setup
-  targets. The four guards of the ECO routes' clock guides, FLW-0937 (the ECO's guides lack a changed
-  clock net), FLW-0938 (no guides from the clock layers' route), FLW-0939 (a guide file cut short) and
-  FLW-0940 (signal layers not set back), fail on their planted faults on the first ECO's placed database
-  of the release 2.1 run's first part (`make guard-eco_clock_missing guard-eco_clock_guides
-  guard-eco_clock_cut guard-eco_clock_layers`, runs/release_2_1). The IR check's planted fault at four times the bank power fails (3.02% and 2.97%). The third ECO's two guards,
-  FLW-1152 (a limit report line that does not parse) and FLW-1163 (an empty guide file), failed on their
-  planted faults on the bank's routed database (runs/release_2_1_run3); `make guard-eco3_report
-  guard-eco3_guides` on a routed top has not run.
+  has been seen failing on a planted fault (runs/top_eco_4, runs/top_eco_5, runs/guards_1,
+  runs/release_2_1), except as follows. FLW-0947's case was not run again after the ECO stages moved
+  their repair into an incremental global route. The third ECO's two guards, FLW-1152 (a limit report
+  line that does not parse) and FLW-1163 (an empty guide file), failed on their planted faults on the
+  bank's routed database (runs/release_2_1_run3); `make guard-eco3_report guard-eco3_guides` on a routed
+  top has not run.
 - The bank's hold margin in its views at FF is +0.27 ps, less than the 4 to 6 ps that flat timing
   at the top may lose inside a bank. Flat timing after the second ECO shows no hold miss inside a bank
   (+6.1 ps at worst at FF in routes 6 and 7).
